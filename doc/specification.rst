@@ -1,0 +1,310 @@
+PINEDALE-BF specification
+=========================
+
+PINEDALE-BF is the tile beamformer of the station digitizer. It receives four 64b/66b PHY lanes, each carrying four 8-bit inputs at 800 MSa/s, forms ``BEAMS`` beams (2 in this design) from the 16 inputs, and hands the channelizer one 32-bit word per beam and sample. Delay is applied in two steps, following the tile-then-station delay hierarchy of the reference thesis and the delay compensation buffer ahead of the channelizer in the SKA high-level signal processing description (section 7.1):
+
+* a fractional tile delay per element and beam, inside the four lane partitions (``bf_lane``, instances ``u_lane0`` to ``u_lane3``);
+* a whole-sample station delay per beam, in an SRAM buffer at the top (``pinedale_bf``).
+
+The sub-sample part of the station delay is applied by the channelizer as a phase slope. The kit is ASAP7 and the core clock is 1.0 GHz.
+
+Ports and the configuration packets are listed in the interface document. This document gives the behaviour, the number formats and the budgets.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period used for timing
+     - Relation
+   * - ``core_clk``
+     - chip PLL, south pin
+     - 1.000 ns
+     - master
+   * - ``rx_clk0`` to ``rx_clk3`` (``rx_clk`` in the partition)
+     - recovered per PHY lane, 412.5 MHz +/-100 ppm
+     - 2.424 ns
+     - asynchronous to the core and to each other
+   * - ``scan_clk``
+     - tester
+     - 10 ns
+     - scan shift only
+
+The design has two modes. In ``func`` (``test_mode`` = 0, ``scan_en`` = 0) every register runs on its functional clock. In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) a clock mux at each tree root selects ``scan_clk`` and every chain shifts.
+
+Lane coding
+-----------
+
+Each lane carries one 66-bit block per ``rx_clk`` cycle in which ``rx_valid`` is high. ``rx_header`` is the sync header and ``rx_data`` the 64 payload bits, bit 0 first on the line.
+
+* Sync header 01 marks a data block and 10 a control block. 00 and 11 are invalid.
+* The payload of every block is scrambled by the self-synchronizing scrambler of IEEE 802.3 clause 49, with the polynomial x^58 + x^39 + 1. Bit i of the line is descrambled as d(i) = s(i) xor s(i-39) xor s(i-58), where s is the received bit stream, bit 0 of ``rx_data`` first. The descrambler advances on every block with ``rx_valid`` high, whatever its header.
+* A data block holds sample 2m of inputs 0 to 3 in bytes 0 to 3 and sample 2m+1 in bytes 4 to 7 (byte j is payload bits 8j+7 to 8j). Samples are 8-bit two's complement.
+* In a control block, byte 0 is the block type and bytes 1 to 7 are the control payload, ``ctl_data[55:0]`` with byte 1 in bits 7 to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Control payload
+     - Handling
+   * - 0x1E
+     - idle
+     - ignored
+     - dropped at decode
+   * - 0x4B
+     - alignment marker (AM)
+     - bits 31 to 0: epoch number E; bits 55 to 32: zero
+     - elastic buffer, then ``ctl_*`` and the deskew FIFO
+   * - 0x2D
+     - configuration
+     - bit 55: start of packet; bit 54: end of packet; bits 53 to 32: zero; bits 31 to 0: packet word
+     - elastic buffer, then ``ctl_*``
+   * - others
+     -
+     -
+     - dropped at decode
+
+Samples are numbered by a global sample index n. An epoch is 1,024 samples, and epoch E holds samples 1024E to 1024E+1023. A transmitter sends an AM carrying E immediately ahead of the data block that holds sample 1024E, so every lane carries one AM per epoch.
+
+At 800 MSa/s an epoch lasts 1.28 us, which is 528 lane slots at 412.5 MHz: 512 data blocks, one AM, and 15 slots for idle and configuration blocks. A transmitter whose clock is fast or slow inserts idle blocks to hold the sample rate, so the sample rate is common to all lanes and the lane clocks differ by up to 200 ppm.
+
+Lane partition
+--------------
+
+Data moves north through the partition. The rx half runs on ``rx_clk``, the core half on ``core_clk``.
+
+Block lock (rx)
+   Counts headers of valid blocks. The lane is locked after 64 valid headers in a row. While locked, 16 invalid headers within a window of 64 blocks unlock it, and the count of 64 in a row starts again. No block is written into the elastic buffer while the lane is unlocked or its rx half is in reset. Blocks with an invalid header are dropped while locked. An elastic buffer overflow also unlocks the lane.
+
+Descrambler and decode (rx)
+   Descrambled data blocks, AMs and configuration blocks are written into the elastic buffer with a 2-bit kind (data, AM, configuration). Idle and unknown control blocks are dropped.
+
+Elastic buffer
+   8 entries of 66 bits (kind and payload), written in ``rx_clk`` and read in ``core_clk``. The read and write pointers are 4-bit Gray counts that cross through ``bf_sync``. Every Gray bus is bounded by ``set_max_delay`` 800 ps and is held to 150 ps of bit-to-bit skew at the first synchronizer stage. An entry is read whenever the buffer is not empty and the deskew FIFO has room for it, counting the block that is being written. A configuration block is read whatever the deskew FIFO holds, because it does not enter it.
+
+Control port
+   Every AM and configuration block read from the elastic buffer is presented on ``ctl_valid``, ``ctl_marker`` (1 for an AM) and ``ctl_data`` for one cycle, in the cycle in which it is offered to the deskew FIFO. Only lane 0's configuration blocks are used by the top.
+
+Deskew FIFO
+   16 entries of 65 bits (AM flag and payload). After reset and after ``dsk_flush`` the FIFO is empty and hunting. While ``dsk_flush`` is high every offered block is discarded. While hunting, data blocks are discarded, and the first AM offered after ``dsk_flush`` falls is written and ends the hunt. Blocks behind it are written in order. ``dsk_level`` is the number of entries (0 to 16) and ``dsk_head_am`` is high when the head entry is an AM. A ``dsk_pop`` removes the head entry, and the pop is ignored if the FIFO is empty. The elastic buffer read rule means the FIFO is never written full, and the top counts the attempt as an alignment error if it happens.
+
+Unpack
+   A popped data block gives sample 2m in the cycle after the read and sample 2m+1 in the cycle after that. A popped AM gives no sample. ``epoch_swap`` arrives in the same cycle as ``dsk_pop`` and marks the first sample of the popped block.
+
+Delay line
+   Per input, 16 samples of 8 bits, advanced on each sample. Tap j holds the input j samples back, so tap 0 is the current sample.
+
+Weight registers
+   Per input i and beam b, an active and a shadow set of {k, w0, w1}. ``wt_valid`` writes ``wt_data`` = {k[3:0], w0[7:0], w1[7:0]} into the shadow set selected by ``wt_sel`` = {b[1:0], i[1:0]}. The sample that carries the ``epoch_swap`` flag copies every shadow set into the active set as it enters tap select, and uses the new active set. k, w0 and w1 are read together there and w0 and w1 travel down the pipeline beside their taps, so no sample meets old taps with new weights. A shadow write in the same cycle as the copy goes to the shadow set only. Reset and lane reset clear both sets to zero.
+
+Fractional-delay products
+   Per input i and beam b, with x the input stream and {k, w0, w1} the active set of the sample::
+
+      sum = x[n-k] * w0 + x[n-k-1] * w1      (signed 8-bit sample times unsigned Q0.8 weight)
+      y   = (sum + 32) >>> 6                 (arithmetic shift)
+
+   Because w0 + w1 is at most 255, sum lies in -32,640 to 32,385 and y in -510 to 506, a 10-bit signed stream. ``tap_sum[40b + 10i +: 10]`` carries y for input i and beam b, and ``tap_valid`` is high once per sample.
+
+Every partition input and output is registered inside the partition next to its pin.
+
+Top
+---
+
+Elements are numbered e = 4 x lane + input, so lane 0 carries elements 0 to 3.
+
+Lane alignment (``bf_align``)
+   The alignment runs in four states.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - State
+        - Behaviour
+        - Leaves when
+      * - wait for lock
+        - ``dsk_flush`` high to all four lanes, no pops, ``beam_valid`` low
+        - all four ``lane_locked`` are high
+      * - hunt
+        - ``dsk_flush`` low, each lane hunts for an AM
+        - every head is an AM and the four AMs carry the same epoch (release); or an error
+      * - run
+        - pops all four lanes together
+        - an error
+      * - error
+        - one cycle of ``dsk_flush``
+        - always, to wait for lock
+
+   The epoch carried by each lane's head AM is the first AM that the lane reports on ``ctl_*`` after the hunt starts. At release the four AMs are popped together and the sample index of the next data block is loaded as 1024E.
+
+   In run, the four lanes are popped together when every lane holds a block that no pop in flight has claimed, and never in two consecutive cycles, because unpack takes two cycles a block. After 512 data pops the next pop must take an AM from every lane. Before it the alignment waits until no pop is in flight and checks that every head is an AM.
+
+   Any of these is an alignment error, which flushes all four FIFOs, drops ``beam_valid`` at once and starts again from wait for lock:
+
+   * a lane's ``lane_locked`` falls, or a lane reset is issued;
+   * at the expected AM pop, a head that is not an AM;
+   * with no pop in flight and a data pop due, a head that is an AM;
+   * in hunt, a head AM that has waited 64 cycles without a release;
+   * in run, a lane that has held no block for 256 cycles while another holds one;
+   * ``tap_valid`` differing between the lanes.
+
+   With no skew and both clocks nominal the pop loop is L = 8 core cycles from a pop decision to the ``dsk_level`` that shows it. A lane that leads by s blocks then holds at most 1 + s + ceil(0.4125 L) = 1 + 12 + 4 = 17 blocks at the required 12 blocks of skew, against 16 deskew entries plus the 8 of the elastic buffer, which holds blocks back while the FIFO is full.
+
+   The alignment counts the samples it releases. In the cycle after the pop decision of the block that holds sample 1024E (the first data pop after each AM pop, release included) it raises ``epoch_swap`` to every partition together with that ``dsk_pop``. The first sample to use the weights of epoch E is therefore sample 1024E, in all 16 inputs, whatever the pop spacing.
+
+Configuration parser (``bf_config_parser``)
+   Packets come from lane 0's configuration blocks only, one 32-bit word a block, framed by the start and end flags. A packet's last word is a CRC-32 over the bytes of all its earlier words, each word least significant byte first (the CRC of IEEE 802.3, as computed by zlib's crc32). A packet is used at its end only if its CRC, type and length are right. Packets are described in the interface document.
+
+   A pointing packet carries the apply epoch P, and per beam its crossbar map, its station delay and the coefficient words of all 16 elements. The coefficient words are written straight into the shadow bank of the coefficient memory as they arrive, and the map and station delay into shadow registers. The packet is dropped whole if:
+
+   * its CRC, type or length is wrong, or a start flag arrives before its end;
+   * any delay d is 15 samples or more (d[63:60] = 15);
+   * it starts while an earlier packet's apply is pending (its words are then not written at all);
+   * lane 0 loses lock or is reset before its end.
+
+   A good pointing packet arms its apply epoch at its end. Coefficients, maps and station delays then all change together, at sample 1024P. A lane reset packet pulses ``lane_reset`` into every partition named in its mask at its end. Each partition stretches the pulse to 16 core cycles so that its rx half sees it.
+
+Delay and gain tracker (``bf_tracker``)
+   Each element-beam pair has a second-order delay polynomial, stepped once per epoch by forward differences. The formats are:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Field
+        - Bits
+        - Format
+        - LSB
+      * - d, delay
+        - 64
+        - unsigned Q4.60 samples
+        - 2^-60 samples
+      * - rate
+        - 44
+        - signed
+        - 2^-72 samples per epoch
+      * - accel
+        - 12
+        - signed
+        - 2^-72 samples per epoch squared
+      * - g, gain
+        - 8
+        - unsigned Q0.8
+        - 1/256
+
+   The LSBs follow from the tracking range. A tile of 16 elements spans at most 15 samples of delay, which turns with the sky at up to 1.2e-3 samples/s, or 1.5e-9 samples per 1.28 us epoch, and changes that rate by at most 8.0e-8 samples/s^2, or 1.3e-19 samples per epoch squared. rate reaches +/-2^-29 = +/-1.9e-9 samples per epoch and accel +/-4.3e-19 samples per epoch squared, each above its need. Coefficients are reloaded at least every 10 minutes (4.7e8 epochs). Over that interval the rounding of accel adds at most 1.2e-5 samples and the truncation of d at most 4e-10 samples, both far below the 1/256 sample of mu.
+
+   Step for one epoch::
+
+      d'    = clamp(d + (rate >>> 12), 0, 15 * 2^60 - 1)
+      rate' = clamp(rate + accel, -2^43, 2^43 - 1)
+
+   Weights from d::
+
+      k  = d[63:60]          (0 to 14)
+      mu = d[59:52]
+      w1 = (g * mu + 128) >> 8
+      w0 = g - w1
+
+   The coefficient memory holds two words per pair and bank at address {bank, beam, element[3:0], word}: word 0 is d, and word 1 holds rate in bits 63 to 20, accel in bits 19 to 8 and g in bits 7 to 0. ``BEAMS`` = 2 fills all 128 words. The tracker and the parser share the single port in alternate cycles, so neither waits more than one cycle.
+
+   The tracker keeps the epoch of the values in its active bank. A pass prepares the weights of one epoch and writes them into every partition's shadow sets, one pair a write. A pass that prepares epoch e works as follows:
+
+   * If an apply is pending and e - P, taken modulo 2^32, is below 2^31, the pass reads the shadow bank, makes the weights from the unstepped d, and then makes the shadow bank the active one. The loaded values are those of epoch e, so a packet that arrives late applies at the first epoch it can reach.
+   * Otherwise, if a pointing packet has ever applied, the pass reads the active bank, steps every pair, writes the words back and makes the weights from the stepped d.
+   * With no packet applied since reset, every weight is zero.
+
+   While the lanes are aligned, the pop that starts epoch c asks for epoch c + 1. The tracker runs passes back to back until its epoch is c + 1, or runs none if it is already there or ahead. While the lanes are not aligned it runs one pass every 1,280 core cycles, so the delays keep moving at the nominal epoch rate. The tracker is in step once a pass made while aligned ends at epoch c + 1. A pass takes 32 pairs of four memory accesses on alternate cycles, under 300 cycles, against at least 1,024 cycles between epoch starts.
+
+   The pointing packet must therefore end before the first block of epoch P - 1 is popped. We advise station control to send it at least two epochs ahead.
+
+Beams (``bf_beam``)
+   Per beam, ``bf_crossbar`` maps the 16 element streams onto 16 slots, each with a 4-bit source element and an enable (a disabled slot gives 0). Slots 0 to 7 feed the X ``bf_adder_tree`` and slots 8 to 15 the Y tree. Each tree gives a 13-bit signed sum (-4,096 to 4,088), sign-extended to 16 bits. A sample with index 1024P or later uses the map of the packet that applied at P.
+
+Station delay (``bf_station_delay``)
+   Per beam, a ``fakeram_256x64`` holds two 32-bit samples a word (512 samples, 640 ns). With delay D_b (0 to 511 samples) the output at undelayed index n carries beam b's sum of sample n - D_b. Each pair must be written before it is read, so 511 is the largest delay. An output with index 1024P or later uses the delay of the packet that applied at P.
+
+Output (``bf_output``)
+   One output per released sample, registered next to the pins. ``beam_valid`` marks it, ``beam_epoch`` is high when its undelayed index n is a multiple of 1,024 (one marker common to both beams), and ``beam_data[32b +: 16]`` is X and ``beam_data[32b+16 +: 16]`` is Y of beam b. ``beam_data`` and ``beam_epoch`` are zero while ``beam_valid`` is low. There is no backpressure.
+
+   After each release ``beam_valid`` stays low until the delay lines and the longest station delay hold only samples made with weights from a tracker pass in step. Let E_v be the first epoch whose weights came from a pass in step, started after the release. ``beam_valid`` then rises with ``beam_epoch`` at the output whose undelayed index is 1024(E_v + 1), and falls at the next alignment error.
+
+Resets
+------
+
+``rst_n`` is asynchronous. Each clock domain of each level synchronizes it through ``bf_sync`` and uses it synchronously, because ASAP7 scan flops have no asynchronous reset. A domain leaves reset two of its own clock edges after ``rst_n`` rises, so the domains leave reset in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What is reset
+     - Behaviour
+   * - ``rst_n`` low
+     - every domain
+     - no rx block is accepted and no core register changes until the domain's synchronizer releases it; coefficient memory and station buffers keep their contents but are taken as empty
+   * - rx half leaves reset first
+     - one lane's rx domain
+     - blocks are locked and written, and wait in the elastic buffer until the core half leaves reset
+   * - core half leaves reset first
+     - one lane's core domain
+     - the elastic buffer reads empty until the rx half writes
+   * - lane reset packet
+     - one lane's core half (16 cycles) and rx half (until its synchronizer releases)
+     - the lane unlocks, the top sees an alignment error, flushes every lane and realigns; the lane's weights are cleared and rewritten by the next pass in step before ``beam_valid`` rises
+   * - lock loss on a lane
+     - nothing
+     - alignment error and realignment; a configuration packet in flight on lane 0 is dropped
+
+No port accepts a transfer while the logic behind it is in reset: rx blocks are ignored while the rx half is in reset, and ``dsk_pop``, ``wt_valid`` and ``epoch_swap`` are ignored while the core half is in reset.
+
+Latency
+-------
+
+Cycle 0 is the deskew read. The budget is 24 core cycles at zero station delay, identical for every lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Cycles
+   * - deskew read, unpack (second sample one cycle later)
+     - lane
+     - 2
+   * - delay line, tap select
+     - lane
+     - 2
+   * - two products, sum and round, output register
+     - lane
+     - 3
+   * - top input register, transport to centre
+     - top
+     - 2
+   * - crossbar, adder tree
+     - top
+     - 4
+   * - transport east, station buffer at zero delay, output register
+     - top
+     - 6
+   * - total
+     -
+     - 19
+
+From the ``rx_clk`` edge that registers a block at the partition's input to the deskew read of that block takes at least 3 ``rx_clk`` cycles and 8 core cycles (input register, lock and descramble, decode and elastic buffer write; two synchronizer stages, read, deskew write, level, pop). The bench measures the release latency as the time from the latest lane's input edge to the output, less this minimum of 15 core cycles.
+
+Floorplan and clocking
+----------------------
+
+* The four partitions, all R0, sit in a row along the south edge with plain channels of 12 um at most between them. A strip of 2.2 um between the die's south edge and the partitions holds the lane input port buffers.
+* Inside a partition the lane pins and rx logic take a south strip about 10 um deep. The elastic buffer's read mux and the Gray synchronizers sit just north of it, the deskew FIFO, delay lines and products fill the middle, and the tap output registers line the north edge.
+* The top band spans the die north of the partitions. ``bf_align``, the tracker and the coefficient SRAM sit at the centre, the crossbars and adder trees east of centre, and the station SRAMs at the east end, each with its pin edge facing its logic. An east column beside lane 3 carries the output stage down to the beam pins.
+* Partitions route on M1 to M5 with power pins on M5 straps. The top routes on M1 to M7, and M8 and M9 carry power only. The chip feeds the block from bumps on a 40 um pitch per rail.
+* ``core_clk`` enters mid-south between lanes 1 and 2 and runs up that channel as a trunk, then in a symmetric H to the four partition ``core_clk`` pins at their north-edge centres. The top's own registers are balanced to the partitions' latency. The budget is 250 ps for the trunk and 300 ps inside a partition, against 590 ps of insertion and 100 ps of skew across the whole domain.
+* Each ``rx_clk`` goes straight from its pin into its partition, 350 ps at most to any register and 80 ps of skew. The shallow tree also keeps the 0.30 ns input hold.
+* Scan clock muxes (``bf_clock_mux``) sit at each tree root. One chain per domain: ``scan_in[2k]`` is lane k's rx chain, ``scan_in[2k+1]`` its core chain, and 8 and 9 are the top's. Clock gates are ``bf_clock_gate`` over the kit's ICG with its test enable on ``scan_en``.
+
+Static IR drop is shared as 1% in each partition and 2% at the top, against 3% per rail, with 3 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeram7_128x64``.
