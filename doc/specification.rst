@@ -1,7 +1,7 @@
 PINEDALE-BF specification
 =========================
 
-PINEDALE-BF is the tile beamformer of the station digitizer. It receives four 64b/66b PHY lanes, each carrying four 8-bit inputs at 800 MSa/s, forms ``BEAMS`` beams (2 in this design) from the 16 inputs, and hands the channelizer one 32-bit word per beam and sample. Delay is applied in two steps, following the tile-then-station delay hierarchy of the reference thesis and the delay compensation buffer ahead of the channelizer in the SKA high-level signal processing description (section 7.1):
+PINEDALE-BF is the tile beamformer of the station digitizer. It receives four 64b/66b PHY lanes, each carrying four 8-bit inputs at 800 MSa/s, forms ``BEAMS`` beams (2 in this design) from the 16 inputs, and hands the channelizer one 32-bit word per beam and sample. Delay is applied in two steps. This follows the tile-then-station hierarchy and the split of a delay into a whole-sample buffer and a fractional-delay filter described in *High-Time Resolution Astrophysics Using Digital Beamforming* (University of Manchester thesis, 2015, section 2.3.1), and the delay compensation buffer placed ahead of the channelizer in the *High-Level SKA Signal Processing Description* (WP2-040.030.010-TD-001, section 7.1):
 
 * a fractional tile delay per element and beam, inside the four lane partitions (``bf_lane``, instances ``u_lane0`` to ``u_lane3``);
 * a whole-sample station delay per beam, in an SRAM buffer at the top (``pinedale_bf``).
@@ -79,19 +79,19 @@ Lane partition
 Data moves north through the partition. The rx half runs on ``rx_clk``, the core half on ``core_clk``.
 
 Block lock (rx)
-   Counts headers of valid blocks. The lane is locked after 64 valid headers in a row. While locked, 16 invalid headers within a window of 64 blocks unlock it, and the count of 64 in a row starts again. No block is written into the elastic buffer while the lane is unlocked or its rx half is in reset. Blocks with an invalid header are dropped while locked. An elastic buffer overflow also unlocks the lane.
+   Counts headers of valid blocks. The lane is locked after 64 valid headers in a row, and the block with the 64th is not written. While locked, 16 invalid headers within one of the consecutive windows of 64 blocks (as in IEEE 802.3 clause 49) unlock it, and the count of 64 in a row starts again. Up to two blocks already past the lock stage may still be written after an unlock. No block is written into the elastic buffer while the lane is unlocked or its rx half is in reset. Blocks with an invalid header are dropped while locked. An elastic buffer overflow also unlocks the lane.
 
 Descrambler and decode (rx)
    Descrambled data blocks, AMs and configuration blocks are written into the elastic buffer with a 2-bit kind (data, AM, configuration). Idle and unknown control blocks are dropped.
 
 Elastic buffer
-   8 entries of 66 bits (kind and payload), written in ``rx_clk`` and read in ``core_clk``. The read and write pointers are 4-bit Gray counts that cross through ``bf_sync``. Every Gray bus is bounded by ``set_max_delay`` 800 ps and is held to 150 ps of bit-to-bit skew at the first synchronizer stage. An entry is read whenever the buffer is not empty and the deskew FIFO has room for it, counting the block that is being written. A configuration block is read whatever the deskew FIFO holds, because it does not enter it.
+   8 entries of 66 bits (kind and payload), written in ``rx_clk`` and read in ``core_clk``. The read and write pointers are 4-bit Gray counts that cross through ``bf_sync``. Every Gray bus is bounded by ``set_max_delay`` 800 ps and is held to 150 ps of bit-to-bit skew at the first synchronizer stage. An entry is read whenever the buffer is not empty and the deskew FIFO level plus the block waiting in the read register is at most 15. Pops in flight are not counted, which errs on the safe side. A configuration block is read whatever the deskew FIFO holds, because it does not enter it.
 
 Control port
    Every AM and configuration block read from the elastic buffer is presented on ``ctl_valid``, ``ctl_marker`` (1 for an AM) and ``ctl_data`` for one cycle, in the cycle in which it is offered to the deskew FIFO. Only lane 0's configuration blocks are used by the top.
 
 Deskew FIFO
-   16 entries of 65 bits (AM flag and payload). After reset and after ``dsk_flush`` the FIFO is empty and hunting. While ``dsk_flush`` is high every offered block is discarded. While hunting, data blocks are discarded, and the first AM offered after ``dsk_flush`` falls is written and ends the hunt. Blocks behind it are written in order. ``dsk_level`` is the number of entries (0 to 16) and ``dsk_head_am`` is high when the head entry is an AM. A ``dsk_pop`` removes the head entry, and the pop is ignored if the FIFO is empty. The elastic buffer read rule means the FIFO is never written full, and the top counts the attempt as an alignment error if it happens.
+   16 entries of 65 bits (AM flag and payload). After reset and after ``dsk_flush`` the FIFO is empty and hunting. While ``dsk_flush`` is high every offered block is discarded. While hunting, data blocks are discarded, and the first AM offered after ``dsk_flush`` falls is written and ends the hunt. Blocks behind it are written in order. ``dsk_level`` is the number of entries (0 to 16) and ``dsk_head_am`` is high when the FIFO is not empty and its head entry is an AM. A ``dsk_pop`` removes the head entry, and the pop is ignored if the FIFO is empty. The elastic buffer read rule means the FIFO is never written full, and the top counts the attempt as an alignment error if it happens.
 
 Unpack
    A popped data block gives sample 2m in the cycle after the read and sample 2m+1 in the cycle after that. A popped AM gives no sample. ``epoch_swap`` arrives in the same cycle as ``dsk_pop`` and marks the first sample of the popped block.
@@ -152,7 +152,9 @@ Lane alignment (``bf_align``)
    * in run, a lane that has held no block for 256 cycles while another holds one;
    * ``tap_valid`` differing between the lanes.
 
-   With no skew and both clocks nominal the pop loop is L = 8 core cycles from a pop decision to the ``dsk_level`` that shows it. A lane that leads by s blocks then holds at most 1 + s + ceil(0.4125 L) = 1 + 12 + 4 = 17 blocks at the required 12 blocks of skew, against 16 deskew entries plus the 8 of the elastic buffer, which holds blocks back while the FIFO is full.
+   The pop loop is L = 5 core cycles: a pop decided in cycle d passes the alignment's pop register, the lane's input register, the FIFO level, the lane's output register and the top's input register, and is seen by the alignment in cycle d + 5. A lane that leads by s blocks then holds at most 1 + s + ceil(0.4125 L) = 1 + 12 + 3 = 16 blocks at the required 12 blocks of skew, against 16 deskew entries plus the 8 of the elastic buffer, which holds blocks back while the FIFO is full. 16 blocks of skew still align, and 17 overflow the leading lane's elastic buffer.
+
+   Release also waits until the last pop of an earlier alignment is at least 16 cycles old, so that its samples have left the lanes before the tap count restarts. Errors are detected in hunt and run. A lane that waits on its head AM can fill its FIFO and elastic buffer before the 64-cycle timeout; the elastic buffer overflow then unlocks the lane, which is an alignment error as well.
 
    The alignment counts the samples it releases. In the cycle after the pop decision of the block that holds sample 1024E (the first data pop after each AM pop, release included) it raises ``epoch_swap`` to every partition together with that ``dsk_pop``. The first sample to use the weights of epoch E is therefore sample 1024E, in all 16 inputs, whatever the pop spacing.
 
