@@ -168,6 +168,8 @@ Configuration parser (``bf_config_parser``)
    * it starts while an earlier packet's apply is pending (its words are then not written at all);
    * lane 0 loses lock or is reset before its end.
 
+   A start flag inside a packet drops the earlier packet and begins a new one, and a word that carries both flags is dropped. Reserved bits are not checked. Words of a packet that is later dropped may already have been written to the shadow bank and shadow registers, which is harmless because nothing applies them. While lane 0 is unlocked the packet state is cleared and arriving words are ignored. A lane reset packet is accepted while an apply is pending.
+
    A good pointing packet arms its apply epoch at its end. Coefficients, maps and station delays then all change together, at sample 1024P. A lane reset packet pulses ``lane_reset`` into every partition named in its mask at its end. Each partition stretches the pulse to 16 core cycles so that its rx half sees it.
 
 Delay and gain tracker (``bf_tracker``)
@@ -221,7 +223,9 @@ Delay and gain tracker (``bf_tracker``)
 
    While the lanes are aligned, the pop that starts epoch c asks for epoch c + 1. The tracker runs passes back to back until its epoch is c + 1, or runs none if it is already there or ahead. While the lanes are not aligned it runs one pass every 1,280 core cycles, so the delays keep moving at the nominal epoch rate. The tracker is in step once a pass made while aligned ends at epoch c + 1. A pass takes 32 pairs of four memory accesses on alternate cycles, under 300 cycles, against at least 1,024 cycles between epoch starts.
 
-   The pointing packet must therefore end before the first block of epoch P - 1 is popped. We advise station control to send it at least two epochs ahead.
+   The apply decision is taken two cycles before a pass starts, so a pointing packet must end before the first block of epoch P - 1 is popped. We advise station control to send it at least two epochs ahead. Timer passes apply nothing until the lanes have been aligned once since reset, because the tracker's epoch has no meaning before then.
+
+   With no packet applied the tracker reads no memory and writes no weights (the partitions already hold zero), and its epoch follows the target directly. A loaded tracker catches up at one epoch per 270 cycles, so the realignment after an outage of t seconds, with 100 ppm between the timer and the lanes, costs about 2.7e-5 t seconds of extra invalid output. Station control must not renumber epochs while coefficients are loaded: a jump of more than 2^31 epochs reads as a tracker ahead of the lanes, and ``beam_valid`` would stay low until the lanes catch up.
 
 Beams (``bf_beam``)
    Per beam, ``bf_crossbar`` maps the 16 element streams onto 16 slots, each with a 4-bit source element and an enable (a disabled slot gives 0). Slots 0 to 7 feed the X ``bf_adder_tree`` and slots 8 to 15 the Y tree. Each tree gives a 13-bit signed sum (-4,096 to 4,088), sign-extended to 16 bits. A sample with index 1024P or later uses the map of the packet that applied at P.

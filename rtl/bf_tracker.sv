@@ -74,6 +74,17 @@ module bf_tracker
     end
   end
 
+  // Until the first alignment the tracker's epoch means nothing, so timer passes apply nothing.
+  logic ever_aligned;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ever_aligned <= 1'b0;
+    end else if (epoch_start) begin
+      ever_aligned <= 1'b1;
+    end
+  end
+
   // FREE-RUNNING EPOCH TIMER
   logic [10:0] timer;
   logic        timer_done;
@@ -233,7 +244,7 @@ module bf_tracker
         pass_epoch[31:16] <= target[31:16];
       end
       lag_borrow <= pass_epoch[15:0] < apply_at[15:0];
-      due_armed <= pending;
+      due_armed <= pending & (ever_aligned | ~pass_timer);
     end
   end
 
@@ -387,6 +398,7 @@ module bf_tracker
   end
 
   // STEP, HIGH HALVES
+  // The high halves of both addends are sign bits only, so each high half moves by one at most.
   // The low halves stay valid in their own registers until the clamp has taken them.
   logic [33:0] delay_high;
   logic [22:0] rate_high;
@@ -394,8 +406,23 @@ module bf_tracker
   logic [44:0] rate_sum;
 
   always_ff @(posedge clk) begin
-    delay_high <= {2'b00, delay[63:32]} + {34{delay_step[31]}} + {33'd0, delay_carry};
-    rate_high <= {rate[43], rate[43:22]} + {23{accel[11]}} + {22'd0, rate_carry};
+    if (delay_carry == delay_step[31]) begin
+      delay_high <= {2'b00, delay[63:32]};
+    end else if (delay_carry) begin
+      delay_high <= {2'b00, delay[63:32]} + 34'd1;
+    end else begin
+      delay_high <= {2'b00, delay[63:32]} - 34'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rate_carry == accel[11]) begin
+      rate_high <= {rate[43], rate[43:22]};
+    end else if (rate_carry) begin
+      rate_high <= {rate[43], rate[43:22]} + 23'd1;
+    end else begin
+      rate_high <= {rate[43], rate[43:22]} - 23'd1;
+    end
   end
 
   assign delay_sum = {delay_high, delay_low};
