@@ -221,7 +221,7 @@ Shared resources
      - the active set takes the old shadow value, and the shadow set the written value
    * - station SRAM
      - write of a sample pair and read of a delayed pair
-     - each pair of samples needs one write and one read, scheduled in a fixed order; the read of a pair still being written is served from the write register, so D_b = 0 and 1 are exact
+     - an even sample reads the word that holds its source and an odd sample writes the pair; with D_b odd the odd sample's source is read in the next free cycle; D_b = 0 is served from registers, and D_b = 1 reads the pair in the cycle after it is written
    * - apply epoch
      - an apply due and the lanes not aligned
      - the pass made by the 1,280-cycle timer applies it, in the same way as an aligned pass

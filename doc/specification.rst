@@ -228,10 +228,10 @@ Delay and gain tracker (``bf_tracker``)
    With no packet applied the tracker reads no memory and writes no weights (the partitions already hold zero), and its epoch follows the target directly. A loaded tracker catches up at one epoch per 270 cycles, so the realignment after an outage of t seconds, with 100 ppm between the timer and the lanes, costs about 2.7e-5 t seconds of extra invalid output. Station control must not renumber epochs while coefficients are loaded: a jump of more than 2^31 epochs reads as a tracker ahead of the lanes, and ``beam_valid`` would stay low until the lanes catch up.
 
 Beams (``bf_beam``)
-   Per beam, ``bf_crossbar`` maps the 16 element streams onto 16 slots, each with a 4-bit source element and an enable (a disabled slot gives 0). Slots 0 to 7 feed the X ``bf_adder_tree`` and slots 8 to 15 the Y tree. Each tree gives a 13-bit signed sum (-4,096 to 4,088), sign-extended to 16 bits. A sample with index 1024P or later uses the map of the packet that applied at P.
+   Per beam, ``bf_crossbar`` maps the 16 element streams onto 16 slots, each with a 4-bit source element and an enable (a disabled slot gives 0). Slots 0 to 7 feed the X ``bf_adder_tree`` and slots 8 to 15 the Y tree. Each tree gives a 13-bit signed sum (-4,096 to 4,088), sign-extended to 16 bits. The map in force changes at the first epoch start at or after the apply epoch (the same serial compare as the tracker), so a realignment that skips past the apply epoch still switches the map with the weights.
 
 Station delay (``bf_station_delay``)
-   Per beam, a ``fakeram_256x64`` holds two 32-bit samples a word (512 samples, 640 ns). With delay D_b (0 to 511 samples) the output at undelayed index n carries beam b's sum of sample n - D_b. Each pair must be written before it is read, so 511 is the largest delay. An output with index 1024P or later uses the delay of the packet that applied at P.
+   Per beam, a ``fakeram_256x64`` holds two 32-bit samples a word (512 samples, 640 ns). With delay D_b (0 to 511 samples) the output at undelayed index n carries beam b's sum of sample n - D_b. Each pair must be written before it is read, so 511 is the largest delay. The new delay takes effect with the same epoch start as the map. An even sample reads the word that holds its source and an odd sample writes the pair, so a delay change needs one idle input cycle ahead of the epoch start when the old delay is odd. The AM pop always leaves at least two. The station delay takes 3 cycles at every delay, and D = 0 is served from registers without enabling the SRAM.
 
 Output (``bf_output``)
    One output per released sample, registered next to the pins. ``beam_valid`` marks it, ``beam_epoch`` is high when its undelayed index n is a multiple of 1,024 (one marker common to both beams), and ``beam_data[32b +: 16]`` is X and ``beam_data[32b+16 +: 16]`` is Y of beam b. ``beam_data`` and ``beam_epoch`` are zero while ``beam_valid`` is low. There is no backpressure.

@@ -29,6 +29,7 @@ module bf_beam
   logic [STATION_DELAY_BITS-1:0] active_delay;
   logic [31:0]                   pending_epoch;
   logic [31:0]                   stream_epoch;
+  logic                          stream_known;
   logic                          epoch_due;
   logic                          armed;
   logic                          switch_now;
@@ -51,14 +52,21 @@ module bf_beam
   end
 
   // SWITCH AT THE APPLY EPOCH
-  // The epoch compare would sit in front of the crossbar select, so it is made a
-  // cycle ahead against the epoch that follows the last marker. The first epoch start
-  // at or after the apply epoch switches (a serial compare over half the counter
-  // range), and that sample already uses the new map. After a realignment the first
-  // epoch may switch one epoch late, which no valid output can see.
+  // The epoch compare is made a cycle ahead from the last marker's epoch, to keep it off
+  // the crossbar select. The first epoch at or after the apply epoch switches (a serial
+  // compare over half the range), so after a realignment the switch comes at most one
+  // epoch late, and only within the epoch of the release, which no valid output uses.
   always_ff @(posedge clk) begin
     if (tap_valid && tap_first) begin
       stream_epoch <= tap_epoch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_known <= 1'b0;
+    end else if (tap_valid && tap_first) begin
+      stream_known <= 1'b1;
     end
   end
 
@@ -78,7 +86,7 @@ module bf_beam
       end else if (switch_now) begin
         pending <= 1'b0;
       end
-      armed <= pending & ~switch_now & epoch_due;
+      armed <= pending & stream_known & ~switch_now & epoch_due;
       active_map <= map;
       if (switch_now) begin
         active_delay <= pending_delay;

@@ -4,7 +4,7 @@ module bf_output
 (
   input  logic                       clk,
   input  logic                       rst,
-  // Beams 1 and up, aligned and step_epoch are left unread: see the valid rule below.
+  // Beams 1 and up, aligned and step_epoch are not read, because the valid rule needs none of them.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [BEAMS-1:0]           in_valid,
   input  logic [BEAMS-1:0]           in_first,

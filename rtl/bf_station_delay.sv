@@ -85,11 +85,9 @@ module bf_station_delay
   end
 
   // SRAM SCHEDULE
-  // The even sample of a pair reads the word that holds its source, and the odd sample
-  // writes the pair. With D odd the odd sample's source lies in the next word, which is
-  // read in the following cycle. That read is the next pair's own read when the stream
-  // continues, and it takes an idle cycle otherwise. A delay change therefore needs an
-  // idle cycle ahead of the sample that carries delay_load, which the epoch gap gives.
+  // The even sample reads the word holding its source and the odd sample writes the pair.
+  // With D odd the odd sample's source is in the next word, read in the following cycle
+  // by the next pair or in an idle cycle, so delay_load must follow an idle cycle.
   assign even_read = even_arrival & (delay_now != '0);
 
   always_ff @(posedge clk) begin
