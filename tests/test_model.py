@@ -1,0 +1,241 @@
+import subprocess
+import sys
+import zlib
+from pathlib import Path
+
+import pytest
+
+from model.coding import (
+    HDR_CTRL, HDR_DATA, Descrambler, Scrambler, am_payload, config_payload, crc32, crc32_reference,
+    data_payload, decode_payload, idle_payload, lane_reset_words, pointing_words,
+)
+from model.datapath import Beam, Datapath, fractional_delay, sample, straight_slots, tree_word
+from model.runs import MU_UNIT, SIDEREAL_RATE, Numbers, crossing, mixed_pairs
+from model.tracker import D_MAX, RATE_MAX, RATE_MIN, Pair, from_physical
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+# LANE CODING
+@pytest.mark.parametrize("length", [0, 1, 2, 3, 140])
+def test_crc_matches_zlib(length):
+    numbers = Numbers(length)
+    words = [numbers.next(0, 0xFFFFFFFF) for _ in range(length)]
+    assert crc32(words) == crc32_reference(words)
+    assert crc32(words) == zlib.crc32(b"".join(word.to_bytes(4, "little") for word in words))
+
+
+def test_scrambler_round_trip():
+    numbers = Numbers(7)
+    payloads = [(numbers.next(0, 0xFFFFFFFF) << 32) | numbers.next(0, 0xFFFFFFFF) for _ in range(50)]
+    scrambler = Scrambler(0x123456789ABCDEF)
+    lines = [scrambler.scramble(payload) for payload in payloads]
+    assert [Descrambler(0x123456789ABCDEF).descramble(line) for line in lines[:1]] == payloads[:1]
+
+    # A descrambler that starts from another state recovers after 58 bits.
+    descrambler = Descrambler(0)
+    recovered = [descrambler.descramble(line) for line in lines]
+    assert recovered[1:] == payloads[1:]
+
+
+def test_scrambler_follows_the_polynomial():
+    numbers = Numbers(3)
+    scrambler = Scrambler(numbers.next(0, (1 << 30) - 1) << 28 | 0x5A5A5A5)
+    payloads = [numbers.next(0, 0xFFFFFFFF) << 32 | numbers.next(0, 0xFFFFFFFF) for _ in range(4)]
+    line_bits = []
+    data_bits = []
+    for payload in payloads:
+        line = scrambler.scramble(payload)
+        line_bits += [(line >> i) & 1 for i in range(64)]
+        data_bits += [(payload >> i) & 1 for i in range(64)]
+    for i in range(58, len(line_bits)):
+        assert data_bits[i] == line_bits[i] ^ line_bits[i - 39] ^ line_bits[i - 58]
+
+
+def test_block_decode():
+    first = [-128, 127, 0, -1]
+    second = [5, -6, 100, -100]
+    kind, value = decode_payload(HDR_DATA, data_payload(first, second))
+    assert kind == "data" and value == (first, second)
+    assert decode_payload(HDR_CTRL, am_payload(0xFFFFFFFF)) == ("am", 0xFFFFFFFF)
+    assert decode_payload(HDR_CTRL, config_payload(0xDEADBEEF, True, False)) == ("config", (1, 0, 0xDEADBEEF))
+    assert decode_payload(HDR_CTRL, config_payload(0x12, False, True)) == ("config", (0, 1, 0x12))
+    assert decode_payload(HDR_CTRL, idle_payload()) == ("dropped", None)
+    assert decode_payload(0b00, 0)[0] == "invalid"
+    assert decode_payload(0b11, 0)[0] == "invalid"
+
+
+# PACKETS
+def test_pointing_packet_layout():
+    numbers = Numbers(11)
+    sources = [3, 7, 2, 9, 14, 0, 5, 11, 8, 1, 15, 6, 12, 4, 13, 10]
+    beams = [Beam(tuple((source, index != 5) for index, source in enumerate(sources)), 511, mixed_pairs(numbers, 2)),
+             Beam(straight_slots(), 0, mixed_pairs(numbers, 3))]
+    words = pointing_words(0x12345678, beams)
+    assert len(words) == 141
+    assert words[0] == 0x01000000
+    assert words[1] == 0x12345678
+    assert words[2] == 0x89828783
+    assert words[3] & 0xFF == 0x8E and (words[3] >> 8) & 0xFF == 0x00
+    assert words[6] == 511
+    pair = beams[0].pairs[0]
+    assert words[7:11] == [pair.d & 0xFFFFFFFF, pair.d >> 32, pair.word1() & 0xFFFFFFFF, pair.word1() >> 32]
+    assert words[2 + 69 + 4] == 0
+    assert words[-1] == zlib.crc32(b"".join(word.to_bytes(4, "little") for word in words[:-1]))
+
+
+def test_lane_reset_packet_layout():
+    words = lane_reset_words(0b1010)
+    assert words[:2] == [0x02000000, 0xA]
+    assert words[2] == zlib.crc32(bytes([0, 0, 0, 2, 0xA, 0, 0, 0]))
+
+
+def test_word1_layout():
+    pair = Pair(0, -1, -2048, 0xA5)
+    word1 = pair.word1()
+    assert word1 >> 20 == (1 << 44) - 1
+    assert (word1 >> 8) & 0xFFF == 0x800
+    assert word1 & 0xFF == 0xA5
+
+
+# TRACKER
+def test_d_clamps_at_both_ends():
+    low = Pair(3 * (1 << 31) + 5, RATE_MIN, -2048, 255)
+    for _ in range(6):
+        low = low.step()
+        assert low.d >= 0
+    assert low.d == 0 and low.rate == RATE_MIN
+    assert low.weights() == (0, 255, 0)
+
+    high = Pair(D_MAX - 3 * (1 << 31) - 7, RATE_MAX, 2047, 255)
+    for _ in range(6):
+        high = high.step()
+    assert high.d == D_MAX and high.rate == RATE_MAX
+    assert high.weights()[0] == 14
+
+
+def test_rate_clamps_at_both_ends():
+    pair = Pair(1 << 62, RATE_MAX - 3000, 2047, 255)
+    for _ in range(4):
+        pair = pair.step()
+    assert pair.rate == RATE_MAX
+    pair = Pair(1 << 62, RATE_MIN + 3000, -2048, 255)
+    for _ in range(4):
+        pair = pair.step()
+    assert pair.rate == RATE_MIN
+
+
+def test_rate_shift_is_arithmetic():
+    assert Pair(1 << 40, -1, 0, 0).step().d == (1 << 40) - 1
+    assert Pair(1 << 40, -4096, 0, 0).step().d == (1 << 40) - 1
+    assert Pair(1 << 40, 4095, 0, 0).step().d == 1 << 40
+
+
+def test_sidereal_trajectory_against_closed_form():
+    """Forward differences against d(n) = d0 + r0 n + a n(n - 1) / 2."""
+    epoch_s = 1.28e-6
+    delay = 7.3
+    rate = 1.2e-3 * epoch_s                  # samples per epoch
+    accel = 8.0e-8 * epoch_s ** 2            # samples per epoch squared
+    pair = from_physical(delay, rate, accel)
+    assert pair.rate != 0 and pair.accel != 0
+
+    epochs = 1 << 17
+    d0, r0, a = pair.d, pair.rate, pair.accel
+    for n in range(1, epochs + 1):
+        pair = pair.step()
+        if n % 4096 == 0 or n == epochs:
+            exact = d0 * 4096 + r0 * n + a * n * (n - 1) // 2
+            # The quantized polynomial is met to within one d LSB an epoch.
+            assert 0 <= exact - pair.d * 4096 < 4096 * n
+            physical = delay + rate * n + accel * n * (n - 1) / 2
+            bound = n * 2.0 ** -60 + n * 2.0 ** -73 + n * n / 2 * 2.0 ** -73 + 2.0 ** -60 + 1e-12 * physical
+            assert abs(pair.d / 2.0 ** 60 - physical) <= bound
+
+    # The specification's bounds over ten minutes of epochs.
+    reload = 4.7e8
+    assert reload ** 2 / 2 * 2.0 ** -73 <= 1.2e-5
+    assert reload * 2.0 ** -60 <= 4.1e-10
+
+
+def test_crossing_reaches_the_boundary_on_its_step():
+    for boundary, steps, rate, accel in [(5 * 256 + 131, 3, SIDEREAL_RATE, 1500), (9 * 256, 5, -SIDEREAL_RATE, -900),
+                                         (2 * 256, 7, RATE_MAX - 3000, 2047)]:
+        pair = crossing(boundary, steps, rate, accel)
+        values = [pair]
+        for _ in range(steps):
+            values.append(values[-1].step())
+        mu_before = values[steps - 1].d // MU_UNIT
+        mu_after = values[steps].d // MU_UNIT
+        assert mu_before != mu_after
+        assert {mu_before, mu_after} >= {boundary} or {mu_before, mu_after} >= {boundary - 1}
+
+
+# WEIGHTS AND PRODUCTS
+def test_weights_at_mu_extremes():
+    assert Pair(0, gain=255).weights() == (0, 255, 0)
+    assert Pair((3 << 60) | (255 << 52), gain=255).weights() == (3, 1, 254)
+    assert Pair(128 << 52, gain=255).weights() == (0, 127, 128)
+    assert Pair(255 << 52, gain=0).weights() == (0, 0, 0)
+    assert Pair(255 << 52, gain=1).weights() == (0, 0, 1)
+    for gain in range(256):
+        for mu in range(256):
+            k, w0, w1 = Pair((mu << 52) | (1 << 60), gain=gain).weights()
+            assert k == 1 and w0 + w1 == gain and 0 <= w1 <= gain
+
+
+def test_fractional_delay_range():
+    assert fractional_delay(-128, -128, 1, 254) == -510
+    assert fractional_delay(127, 127, 1, 254) == 506
+    assert fractional_delay(-128, -128, 255, 0) == -510
+    assert fractional_delay(1, 0, 32, 0) == 1
+    assert fractional_delay(-1, 0, 32, 0) == 0
+    assert fractional_delay(-1, 0, 33, 0) == -1
+
+
+def test_tree_word_packing():
+    assert tree_word(-4080, 4048) == (0x0FD0 << 16) | 0xF010
+    assert tree_word(0, -1) == 0xFFFF0000
+
+
+def test_samples_reach_full_scale():
+    values = [sample(0x5EED, element, index) for element in range(16) for index in range(2000)]
+    assert min(values) == -128 and max(values) == 127
+    extremes = sum(value in (-128, 127) for value in values) / len(values)
+    assert 0.2 < extremes < 0.35
+
+
+# DATAPATH
+def test_station_delay_and_map():
+    pair = Pair((2 << 60) | (64 << 52), gain=200)
+    k, w0, w1 = pair.weights()
+    slots = tuple([(3, True)] + [(0, False)] * 7 + [(5, True), (5, True)] + [(0, False)] * 6)
+    beam = Beam(slots, 5, tuple(pair for _ in range(16)))
+    idle = Beam(straight_slots(), 0, tuple(Pair(0, gain=0) for _ in range(16)))
+    datapath = Datapath(40, 9, [(0, None), (1, [beam, idle])])
+    words = datapath.outputs(2)
+    base = 42 * 1024
+
+    def stream(element, n):
+        return fractional_delay(sample(9, element, n - k), sample(9, element, n - k - 1), w0, w1)
+
+    for index in (0, 4, 5, 700, 1023):
+        n = base + index - 5
+        x = stream(3, n)
+        y = 2 * stream(5, n)
+        assert words[0][index] == tree_word(x, y)
+        assert words[1][index] == 0
+
+
+def test_reset_gives_zero():
+    beam = Beam(straight_slots(), 3, tuple(Pair(5 << 52) for _ in range(16)))
+    datapath = Datapath(1, 2, [(0, None), (1, [beam, beam]), (4, None)])
+    assert any(datapath.outputs(2)[0])
+    assert not any(datapath.outputs(4)[0])
+
+
+# CASE FILES
+def test_case_files_are_current():
+    result = subprocess.run([sys.executable, "-m", "model.make_cases", "--check"], cwd=ROOT,
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
