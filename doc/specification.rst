@@ -81,6 +81,8 @@ Data moves north through the partition. The rx half runs on ``rx_clk``, the core
 Block lock (rx)
    Counts headers of valid blocks. The lane is locked after 64 valid headers in a row, and the block with the 64th is not written. While locked, 16 invalid headers within one of the consecutive windows of 64 blocks (as in IEEE 802.3 clause 49) unlock it, and the count of 64 in a row starts again. Up to two blocks already past the lock stage may still be written after an unlock. No block is written into the elastic buffer while the lane is unlocked or its rx half is in reset. Blocks with an invalid header are dropped while locked. An elastic buffer overflow also unlocks the lane.
 
+   Note that a single invalid header on a data block while locked drops that block, so the lane runs two samples behind the others until the next expected AM pop, which finds a data block at its head and raises an alignment error. Up to one epoch of output can be wrong while ``beam_valid`` is high. This is a known weakness of the design.
+
 Descrambler and decode (rx)
    Descrambled data blocks, AMs and configuration blocks are written into the elastic buffer with a 2-bit kind (data, AM, configuration). Idle and unknown control blocks are dropped.
 
@@ -199,7 +201,7 @@ Delay and gain tracker (``bf_tracker``)
         - unsigned Q0.8
         - 1/256
 
-   The LSBs follow from the tracking range. A tile of 16 elements spans at most 15 samples of delay, which turns with the sky at up to 1.2e-3 samples/s, or 1.5e-9 samples per 1.28 us epoch, and changes that rate by at most 8.0e-8 samples/s^2, or 1.3e-19 samples per epoch squared. rate reaches +/-2^-29 = +/-1.9e-9 samples per epoch and accel +/-4.3e-19 samples per epoch squared, each above its need. Coefficients are reloaded at least every 10 minutes (4.7e8 epochs). Over that interval the rounding of accel adds at most 1.2e-5 samples and the truncation of d at most 4e-10 samples, both far below the 1/256 sample of mu.
+   The LSBs follow from the tracking range. A tile of 16 elements spans at most 15 samples of delay, which turns with the sky at up to 1.2e-3 samples/s, or 1.5e-9 samples per 1.28 us epoch, and changes that rate by at most 8.0e-8 samples/s^2, or 1.3e-19 samples per epoch squared. rate reaches +/-2^-29 = +/-1.9e-9 samples per epoch and accel +/-4.3e-19 samples per epoch squared, each above its need. Coefficients are reloaded at least every 10 minutes (4.7e8 epochs). Over that interval the rounding of accel adds at most 1.2e-5 samples and the truncation of d at most 4.1e-10 samples, both far below the 1/256 sample of mu.
 
    Step for one epoch::
 

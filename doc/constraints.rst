@@ -1,0 +1,146 @@
+Constraints
+===========
+
+Each level has one SDC that serves both modes: ``flow/sdc/bf_lane.sdc`` for the lane partition and ``flow/sdc/pinedale_bf.sdc`` for the top. The mode comes from the environment variable ``SIGNOFF_MODE`` (``func`` or ``shift``), which sign-off sets and the Makefile exports. Times are in ps and loads in fF, the units of the ASAP7 libraries. Clocks are created on ports, and every exception is found by a query that stops the read if it matches nothing.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Port
+     - Period (ps)
+     - Setup uncertainty (ps)
+     - Hold uncertainty (ps)
+   * - func
+     - ``core_clk``
+     - ``core_clk``
+     - 1000
+     - 30
+     - 8
+   * - func
+     - ``rx_clk`` (``rx_clk0`` to ``rx_clk3`` at the top)
+     - same name
+     - 2424
+     - 70
+     - 8
+   * - shift
+     - ``scan_clk``
+     - ``scan_clk``
+     - 10000
+     - 70
+     - 8
+
+In func, ``test_mode`` and ``scan_en`` are held at 0 by case analysis, so every root mux (``bf_clock_mux``) passes its functional clock and every scan flop loads D. In shift both are held at 1, so every root passes ``scan_clk`` and every flop loads SI. The clocks of the other mode are not created.
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 10 fF. Port budgets that count from the core clock use ``at_mean_arrival core_clk`` from the sign-off library, which gives ``-clock core_clk`` before the clock tree and adds a reference pin at the register nearest the mean arrival once the tree is built. It is called after the clocks, case analysis and loads are set.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Max (ps)
+     - Min (ps)
+     - Counted from
+   * - ``rx_valid{k}``, ``rx_header{k}``, ``rx_data{k}``
+     - func
+     - ``rx_clk{k}``
+     - 1100 in
+     - 300 in
+     - the clock at its pin
+   * - ``beam_valid``, ``beam_epoch``, ``beam_data``
+     - func
+     - ``core_clk``
+     - 500 out
+     - 0 out
+     - mean arrival
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - ``scan_clk``
+     - 3000 in and out
+     - 0
+     - mean arrival
+   * - ``rst_n``
+     - both
+     - none
+     - 800 to the first synchronizer stage
+     - no hold check
+     -
+
+Partition budgets
+-----------------
+
+The partition is timed alone, so the top's share of each transfer across its edge becomes a port delay. Every partition port is registered next to its pin on the partition side, and the top registers every partition output next to the partition's north edge. Each transfer is therefore one register-to-register path split between the levels.
+
+North edge (``core_clk``)
+   We give the top 600 ps of the 1000 ps period and the partition 400 ps, so the input and output delays are both 600 ps. The partition's side holds one clock-to-output (about 85 ps for SDFHx1 at the slow corner), the port buffer and a few microns of wire, and it met with 130 ps to spare at placement. The top's side holds the longer part: the wire from the alignment and tracker logic at the centre of the top band to each north edge, its repeaters, the register at the other end, and the skew between the levels, which the clock plan holds to 100 ps. Both budgets count from the partition's mean core clock arrival, so the tree latency inside the partition is not charged to either side.
+
+   The minimum input delay is 40 ps, the fastest clock-to-output of a top register at the fast corner with a short wire. The minimum output delay is 0 ps, because the top's capturing register has a hold time close to zero. These minimums assume the levels are balanced by the tree, and flat timing at the top checks what the skew leaves.
+
+South edge (``rx_clk``)
+   The top's lane budget is 1100 ps after ``rx_clk{k}`` at the die pin. Between the die pin and the partition pin each lane signal passes one port buffer in the 2.2 um strip, about 40 ps at the slow corner with its wire. The partition's inputs therefore get a maximum input delay of 1140 ps. ``rx_clk`` takes the same kind of buffer on its way in, so no credit is taken for the hold side and the minimum stays at 300 ps. Both count from ``rx_clk`` at the partition pin, as the top's count from the die pin.
+
+Scan ports
+   The partition's ``scan_in``, ``scan_out`` and the top's have the same 3000 ps budgets in shift. The top passes ``scan_in[2k]`` and ``scan_in[2k+1]`` straight to lane k.
+
+Exceptions
+----------
+
+Every exception below is a bound by delay alone (``set_max_delay -ignore_clock_latency``) with ``set_false_path -hold`` on the same paths. There are no clock groups and no false paths between domains. The bound is 800 ps, the Gray pointer limit of the specification, and the longest bound that the limits allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From
+     - To
+     - Reason
+   * - both
+     - ``rst_n``
+     - first stage of each reset synchronizer (``u_core_rst_sync``, ``u_rx_rst_sync``, ``u_rst_sync``)
+     - asynchronous reset
+   * - top
+     - any
+     - ``u_lane*/rst_n``
+     - the partition synchronizes it in both domains
+   * - lane, func
+     - Gray write pointer in ``u_eb``
+     - ``u_eb/g_sync*.u_wr_sync`` first stages
+     - Gray pointer, rx to core
+   * - lane, func
+     - Gray read pointer in ``u_eb``
+     - ``u_eb/g_sync*.u_rd_sync`` first stages
+     - Gray pointer, core to rx
+   * - lane, func
+     - ``u_eb`` entry registers
+     - read registers
+     - an entry is written before the pointer that exposes it crosses
+   * - lane, func
+     - ``u_lock/locked``
+     - ``u_locked_sync`` first stage
+     - level, rx to core
+   * - lane, func
+     - ``lane_reset_hold``
+     - ``u_rx_lane_reset_sync`` first stage
+     - level held 16 core cycles, core to rx
+
+Synthesis merges the top Gray bit with the top bit of the binary count (``wr_gray[3]`` with ``wr_bin[3]``, and the same on the read side). The launch registers of the pointer exceptions are therefore found from the first stages with ``get_fanin``, and the SDC also checks that ``u_eb/wr_gray*`` and ``u_eb/rd_gray*`` exist.
+
+Test ports in func and functional ports in shift carry delays that model the tester and keep ``check_setup`` clean:
+
+* In func, ``scan_in`` is held still by the tester and timed from the edge of the clock of its chain (``rx_clk`` for the rx chain, ``core_clk`` for the others), and ``scan_out`` has an output delay of 0. ``scan_en`` is 0, so nothing is captured from either.
+* In shift, the functional inputs change 5000 ps after the scan clock edge and the functional outputs have an output delay of 0.
+
+Known gaps
+----------
+
+* In shift, OpenSTA stops the clock at a clock gate whose SE is held at 1, so the registers behind ``bf_clock_gate`` show as unconstrained in the flow's own ``check_setup``. Sign-off times them. CI runs ``check_setup`` in func only and reads the shift constraints for unmatched queries.
+* The lane views used at the top are written from the placed partition with ideal clocks. The port drivers are removed before ``write_timing_model``, which would otherwise count the clock port's driver into every arc.
