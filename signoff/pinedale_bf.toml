@@ -1,0 +1,35 @@
+include = "signoff/pinedale_bf.limits.toml"
+design = "designs/pinedale_bf.json"
+
+[files]
+synth = "build/pinedale_bf/synth/1_synth.v"
+odb = "build/pinedale_bf/final/final.odb"
+gds = "build/pinedale_bf/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/pinedale_bf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/pinedale_bf.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/sram/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "bf_lane"
+lef = "build/bf_lane/views/bf_lane.lef"
+gds = "build/bf_lane/final/final.gds"
+lib = { slow = "build/bf_lane/views/bf_lane_slow.lib", fast = "build/bf_lane/views/bf_lane_fast.lib", typical = "build/bf_lane/views/bf_lane_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
