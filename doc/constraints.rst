@@ -121,7 +121,7 @@ Every exception below is a bound by delay alone (``set_max_delay -ignore_clock_l
      - Gray pointer, core to rx
    * - lane, func
      - ``u_eb`` entry registers
-     - read registers
+     - ``core_clk`` registers
      - an entry is written before the pointer that exposes it crosses
    * - lane, func
      - ``u_lock/locked``
@@ -134,13 +134,71 @@ Every exception below is a bound by delay alone (``set_max_delay -ignore_clock_l
 
 Synthesis merges the top Gray bit with the top bit of the binary count (``wr_gray[3]`` with ``wr_bin[3]``, and the same on the read side). The launch registers of the pointer exceptions are therefore found from the first stages with ``get_fanin``, and the SDC also checks that ``u_eb/wr_gray*`` and ``u_eb/rd_gray*`` exist.
 
-Test ports in func and functional ports in shift carry delays that model the tester and keep ``check_setup`` clean:
+Test ports in func and functional ports in shift carry delays that model the tester. Sign-off wants a delay on every port in every mode, so none is left out.
 
-* In func, ``scan_in`` is held still by the tester and timed from the edge of the clock of its chain (``rx_clk`` for the rx chain, ``core_clk`` for the others), and ``scan_out`` has an output delay of 0. ``scan_en`` is 0, so nothing is captured from either.
-* In shift, the functional inputs change 5000 ps after the scan clock edge and the functional outputs have an output delay of 0.
+* In func, ``scan_in``, ``scan_clk`` and ``scan_out`` get a token budget of 100 ps (maximum) and 0 ps (minimum) against the clock of the chain they belong to: ``rx_clk`` for the rx chain, ``core_clk`` for the others. ``scan_en`` is 0, so nothing is captured from ``scan_in`` and ``scan_out`` is not observed.
+* In shift, the functional inputs, the functional clocks among them, change 5000 ps after the scan clock edge. The functional outputs get the token 100 ps.
+
+The delays of every port and mode, as sign-off should hold them, are below. The top's entries for the lanes, the beam output and the scan ports in shift are the specification's limits. The others follow from the partition budgets above and the tester model, and belong in the sign-off configuration of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Mode
+     - Input min, max (ns)
+     - Output min, max (ns)
+     - Against
+   * - lane
+     - ``rx_*``
+     - func
+     - 0.30, 1.14
+     -
+     - pin
+   * - lane
+     - north-edge ports
+     - func
+     - 0.04, 0.60
+     - 0.00, 0.60
+     - mean
+   * - both
+     - ``scan_*``
+     - func
+     - 0.00, 0.10
+     - 0.00, 0.10
+     - chain clock
+   * - both
+     - ``scan_*``
+     - shift
+     - 0.00, 3.00
+     - 0.00, 3.00
+     - mean
+   * - both
+     - other ports
+     - shift
+     - 5.00, 5.00
+     - 0.00, 0.10
+     - mean
+   * - top
+     - ``rx_*``
+     - func
+     - 0.30, 1.10
+     -
+     - pin
+   * - top
+     - ``beam_*``
+     - func
+     -
+     - 0.00, 0.50
+     - mean
+
+The 5% derates, early and late on cells and nets, are set in both SDC files, so that the flow and sign-off read the same ones.
 
 Known gaps
 ----------
 
 * In shift, OpenSTA stops the clock at a clock gate whose SE is held at 1, so the registers behind ``bf_clock_gate`` show as unconstrained in the flow's own ``check_setup``. Sign-off times them. CI runs ``check_setup`` in func only and reads the shift constraints for unmatched queries.
-* The lane views used at the top are written from the placed partition with ideal clocks. The port drivers are removed before ``write_timing_model``, which would otherwise count the clock port's driver into every arc.
+* The lane views used at the top are written from the placed partition with ideal clocks. The port drivers are removed before ``write_timing_model``, which would otherwise count the clock port's driver into every arc, and the model's clock tree paths are dropped, because before the tree they are the delay of the unbuffered root net (over 1 ns). The views must be written again once the lane has its tree.
+* The lane's timing model is written in func, where its clock pins are ``core_clk`` and ``rx_clk``. In shift the top finds those pins unclocked, because inside the lane the scan clock arrives on ``scan_clk`` through the root muxes. The top's shift mode needs a lane model written in shift, and the sign-off configuration a way to give it.
+* Neither level's sign-off configuration yet lists the port entries of the table above, so ``signoff run --early`` fails the ``sdc`` check on every port that lacks one.

@@ -1,0 +1,34 @@
+set macro_libs {}
+set macro_lefs {}
+
+# FLOORPLAN
+set utilization 0.58
+set scan_growth 1.12                   ;# scan flops over plain ones
+set repair_growth 1.15                 ;# clock tree, buffering and sizing
+set aspect 1.5                         ;# width over height, about 90 x 60 um
+set core_margin 1.08                   ;# four rows, and 20 sites
+set tap_distance 25
+
+# PINS
+set south_pin_pitch 0.96               ;# 20 M5 tracks
+set north_pin_pitch 0.48               ;# 10 M5 tracks
+set west_pin_pitch 1.08                ;# 4 rows
+
+# ROUTING LAYERS
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# POWER GRID
+set grid_top_layer M5
+set strap_pitch 5.4
+
+# PLACEMENT
+set place_density 0.65
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# SCAN
+# Clock root instance and scan port index of each chain: scan_in[0] rx, scan_in[1] core.
+set scan_roots {u_rx_clock_mux/ {0} u_core_clock_mux/ {1}}
+set scan_band 5.4
+set repair_setup 1
+set setup_margin 0

@@ -1,0 +1,47 @@
+set lane_views $::env(BUILD_DIR)/bf_lane/views
+set macro_libs [list \
+  $platform/lib/NLDM/fakeram7_128x64.lib \
+  $platform/lib/NLDM/fakeram_256x64.lib \
+  $lane_views/bf_lane_slow.lib]
+set macro_lefs [list \
+  $platform/lef/fakeram7_128x64.lef \
+  $platform/lef/fakeram_256x64.lef \
+  $lane_views/bf_lane.lef]
+
+# FLOORPLAN
+set utilization 0.58
+set scan_growth 1.12                   ;# scan flops over plain ones
+set repair_growth 1.15                 ;# clock tree, buffering and sizing
+set core_margin 1.296                  ;# east, west and north; 24 sites
+set south_margin 0.54                  ;# two rows
+set strip_height 2.16                  ;# die edge to the partitions, lane port buffers
+set channel 10.0                       ;# least plain channel between partitions
+set east_column 40.0                   ;# output stage and beam pins beside lane 3
+set sram_halo 2.16
+set lane_halo 0.54
+set tap_distance 25
+set row_min_width 1.08                  ;# no row narrower than two endcaps and a cell
+
+# PINS
+set beam_pin_pitch 0.48                ;# 10 M5 tracks
+set west_pin_pitch 1.08                ;# 4 rows
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# POWER GRID
+set grid_top_layer M9
+set strap_pitch 5.4
+set upper_strap_pitch 21.6
+
+# PLACEMENT
+set place_density 0.65
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set repair_setup 1
+set setup_margin 0
+
+# SCAN
+# Both top chains start at the core clock root: scan_in[8] west half, scan_in[9] east half.
+set scan_roots {u_core_mux/ {8 9}}
+set scan_band 5.4

@@ -1,0 +1,10 @@
+run,label,level,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
+r01,first synthesis,bf_lane,synthesis,,,,,,2634.5,19571
+r02,first synthesis,pinedale_bf,synthesis,,,,,,2800.4,21254
+r03a,first lane placement,bf_lane,placed,129.7,0.0,59.5,0,,2851.4,19064
+r04a,top rows cut at the lane halo,pinedale_bf,detailed placement failed (DPL-0004),,,,,,,
+r04b,top rows cut in two passes,pinedale_bf,detailed placement failed (DPL-0005),-1089.9,-18762.8,,,,,
+r05,lane view without clock tree paths,pinedale_bf,placed,19.0,0.0,54.8,,,3090.8,21393
+r06,CI after global placement,bf_lane,global placement (CI failed: supply pins),,,,0,,,
+r03b,lane with supply fix and test port budgets,bf_lane,placed,148.8,0.0,59.4,0,,2853.3,19097
+r07,top with test port budgets and SRAM derates,pinedale_bf,placed,69.0,0.0,35.8,141,,3090.7,21392
