@@ -2,9 +2,9 @@ include = "signoff/pinedale_bf.limits.toml"
 design = "designs/pinedale_bf.json"
 
 [files]
-synth = "build/pinedale_bf/synth/1_synth.v"
-odb = "build/pinedale_bf/final/final.odb"
-gds = "build/pinedale_bf/final/final.gds"
+synth = "build/flow/pinedale_bf/1_synth.v"
+odb = "build/flow/pinedale_bf/final.odb"
+gds = "build/flow/pinedale_bf/final.gds"
 
 [[mode]]
 name = "func"
@@ -24,9 +24,9 @@ model = ["rtl/sram/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "bf_lane"
-lef = "build/bf_lane/views/bf_lane.lef"
-gds = "build/bf_lane/final/final.gds"
-lib = { slow = "build/bf_lane/views/bf_lane_slow.lib", fast = "build/bf_lane/views/bf_lane_fast.lib", typical = "build/bf_lane/views/bf_lane_typical.lib" }
+lef = "build/flow/bf_lane/views/bf_lane.lef"
+gds = "build/flow/bf_lane/final.gds"
+lib = { slow = "build/flow/bf_lane/views/bf_lane_slow.lib", fast = "build/flow/bf_lane/views/bf_lane_fast.lib", typical = "build/flow/bf_lane/views/bf_lane_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -110,22 +110,23 @@ foreach {root ports} $scan_roots {
       set previous [$output getNet]
     }
 
-    # The RTL ties scan_out low. Move the port onto the chain's last QN, then drop the tie
-    # if it drives nothing else.
+    # The RTL ties scan_out low, and synthesis may buffer the tie. Move the port onto the chain's
+    # last QN, then remove the tie and its buffers back along the now unloaded net.
     set scan_out [$block findBTerm "scan_out\[$port\]"]
     set tied [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
-    if {[llength [$tied getBTerms]] == 0} {
-      foreach iterm [$tied getITerms] {
-        set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-          odb::dbInst_destroy $tie
+    while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+      set driver [[lindex [$tied getITerms] 0] getInst]
+      set upstream "NULL"
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set upstream [$iterm getNet]
         }
       }
-      if {[llength [$tied getITerms]] == 0} {
-        odb::dbNet_destroy $tied
-      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tied
+      set tied $upstream
     }
     puts "Scan: chain $port has [llength $ordered] flops"
   }

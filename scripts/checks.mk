@@ -1,0 +1,70 @@
+# PROJECT CHECKS
+# Scratch files go to CHECKS_DIR, because BUILD_DIR belongs to the flow.
+CHECKS_DIR ?= $(PROJECT_DIR)/build/checks
+CHECKS_OPENROAD := openroad -exit -no_init -no_splash -threads 3
+CHECKS_LANE_ODB ?= $(BUILD_DIR)/bf_lane/6_placed.odb
+CHECKS_TOP_ODB ?= $(BUILD_DIR)/pinedale_bf/6_placed.odb
+GRAY_ODB ?= $(CHECKS_LANE_ODB)
+GRAY_SPEF ?=
+CHECKS_SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff
+
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-gray check-gray-bad check-targets check-targets-bad
+
+# SCAN SHIFT
+# The top reads the lane as a black box, so the lane's netlist is linked in. Both levels run
+# before the verdict.
+check-scan:
+	status=0; \
+	python3 scripts/scan_shift_sim.py --top bf_lane --odb $(CHECKS_LANE_ODB) --work $(CHECKS_DIR)/scan_lane || status=1; \
+	python3 scripts/scan_shift_sim.py --top pinedale_bf --odb $(CHECKS_TOP_ODB) --odb $(CHECKS_LANE_ODB) --work $(CHECKS_DIR)/scan_top || status=1; \
+	exit $$status
+
+# One link in the middle of the lane's core chain is left open.
+check-scan-bad:
+	python3 scripts/scan_shift_sim.py --top bf_lane --odb $(CHECKS_LANE_ODB) --work $(CHECKS_DIR)/scan_bad \
+	  --cut 1 --output $(CHECKS_DIR)/scan_bad/bf_lane_cut.v
+	python3 scripts/scan_shift_sim.py --top bf_lane --netlist $(CHECKS_DIR)/scan_bad/bf_lane_cut.v \
+	  --work $(CHECKS_DIR)/scan_bad --expect-fail 1
+
+# FOUR-STATE RESET
+check-xprop:
+	FLOW_HOME=$(FLOW_HOME) scripts/xprop_sim.sh $(CHECKS_DIR)/xprop
+
+# The copy of the RTL loses the reset of beam_valid, and exactly that line.
+check-xprop-bad:
+	rm -rf $(CHECKS_DIR)/xprop_bad
+	mkdir -p $(CHECKS_DIR)/xprop_bad
+	cp -r rtl $(CHECKS_DIR)/xprop_bad/rtl
+	sed -i '/^ *beam_valid <= 1.b0;/d' $(CHECKS_DIR)/xprop_bad/rtl/bf_output.sv
+	test "$$(diff rtl/bf_output.sv $(CHECKS_DIR)/xprop_bad/rtl/bf_output.sv | grep -c '^<')" = 1
+	FLOW_HOME=$(FLOW_HOME) scripts/xprop_sim.sh --expect-fail $(CHECKS_DIR)/xprop_bad $(CHECKS_DIR)/xprop_bad/rtl
+
+# GRAY POINTERS
+check-gray:
+	mkdir -p $(CHECKS_DIR)/gray
+	FLOW_HOME=$(FLOW_HOME) GRAY_DATABASE=$(GRAY_ODB) GRAY_SPEF=$(GRAY_SPEF) GRAY_REPORT=$(CHECKS_DIR)/gray/gray_report.txt \
+	  $(CHECKS_OPENROAD) -log $(CHECKS_DIR)/gray/gray.log scripts/gray_report.tcl
+
+# A copy of the database with bit 0 of the read pointer pulled across the die. It must fail on
+# its figures, not on an error.
+check-gray-bad:
+	mkdir -p $(CHECKS_DIR)/gray_bad
+	GRAY_SOURCE=$(GRAY_ODB) GRAY_BAD=$(CHECKS_DIR)/gray_bad/moved.odb \
+	  $(CHECKS_OPENROAD) -log $(CHECKS_DIR)/gray_bad/move.log tests/cases/gray_bad_move.tcl
+	if FLOW_HOME=$(FLOW_HOME) GRAY_DATABASE=$(CHECKS_DIR)/gray_bad/moved.odb GRAY_REPORT=$(CHECKS_DIR)/gray_bad/gray_report.txt \
+	  $(CHECKS_OPENROAD) -log $(CHECKS_DIR)/gray_bad/gray.log scripts/gray_report.tcl; then \
+	  echo "FAIL the bad database passed"; exit 1; fi
+	grep -E "^FAIL (slow|fast) u_eb read" $(CHECKS_DIR)/gray_bad/gray_report.txt
+	@echo "the bad database failed as it should"
+
+# TARGETS
+check-targets:
+	openroad -python -exit scripts/check_targets.py --lane $(CHECKS_LANE_ODB) --top $(CHECKS_TOP_ODB) --signoff $(CHECKS_SIGNOFF_DIR)
+
+check-targets-bad:
+	openroad -python -exit scripts/check_targets.py --only utilization --lane tests/cases/targets_bad_util.def --expect-fail
+	openroad -python -exit scripts/check_targets.py --only channels --top tests/cases/targets_bad_channels.def \
+	  --lef tests/cases/targets_bad_lane.lef --expect-fail
+	openroad -python -exit scripts/check_targets.py --only slvt --lane tests/cases/targets_bad_slvt.def \
+	  --top tests/cases/targets_bad_slvt.def --expect-fail
+	openroad -python -exit scripts/check_targets.py --only ir --signoff tests/cases/targets_bad_ir --expect-fail
