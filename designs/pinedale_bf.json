@@ -82,7 +82,8 @@
       "tests/cases/config_pending.hex",
       "tests/cases/config_drop.hex",
       "tests/cases/apply_unaligned.hex",
-      "tests/cases/wrap.hex"
+      "tests/cases/wrap.hex",
+      "tests/cases/lane_faults.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -96,7 +97,8 @@
       "+test=config_pending",
       "+test=config_drop",
       "+test=apply_unaligned",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=lane_faults"
     ],
     "timescale": "1ns/1ps"
   },

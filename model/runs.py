@@ -188,7 +188,7 @@ def reset():
 
 
 def lock_loss():
-    run = Scenario("lock_loss", first_epoch=11, epochs=28, seed=0x5EED0007,
+    run = Scenario("lock_loss", first_epoch=11, epochs=33, seed=0x5EED0007,
                    lanes=[Lane(phase_ps=137, gap_every=11), Lane(skew=3, phase_ps=750),
                           Lane(phase_ps=1363), Lane(skew=6, phase_ps=1976)])
     numbers = Numbers(7)
@@ -198,6 +198,10 @@ def lock_loss():
     other = [Beam(straight_slots(1), 90, mixed_pairs(numbers, 2)), Beam(straight_slots(2), 7, mixed_pairs(numbers, 3))]
     run.drop(pointing_words(run.first_epoch + 24, other), run.at(21, 0.6), note="pointing cut by lock loss on lane 0")
     run.corrupt(0, run.at(17, 0.5), 20, note="lock loss on lane 0 during a packet")
+
+    # Data keeps flowing on every lane up to the unlock, so the time to beam_valid falling shows.
+    run.corrupt_idles(1, run.at(22, 0.45), note="lock loss on idle blocks of lane 1")
+    run.corrupt_idles(2, run.at(26, 0.4), note="lock loss on idle blocks of lane 2")
     return run
 
 
@@ -259,6 +263,24 @@ def apply_unaligned():
     return run
 
 
+def lane_faults():
+    run = Scenario("lane_faults", first_epoch=0x40, epochs=30, seed=0x5EED000C,
+                   lanes=[Lane(skew=2, phase_ps=137), Lane(skew=0, phase_ps=750),
+                          Lane(skew=1, phase_ps=1363), Lane(skew=3, phase_ps=1976)])
+    numbers = Numbers(12)
+    beams = [Beam(straight_slots(2), 9, mixed_pairs(numbers, 1)),
+             Beam(slots([4, 9, 14, 3, 8, 13, 2, 7, 12, 1, 6, 11, 0, 5, 10, 15]), 140, mixed_pairs(numbers, 2))]
+    run.point(beams, 12, run.at(10, 0.5), "on_time")
+
+    # Twice, so that at least one falls away from the end of a lock window.
+    run.bad_idle(run.at(13, 0.3))
+    run.bad_idle(run.at(15, 0.55))
+
+    run.overflow(1, run.at(17, 0.3), 28, note="lane 1 silent, so the other lanes overflow")
+    run.reset(run.at(25, 0.93), 20_000, note="rst_n too late for the lanes to lock before the next AM")
+    return run
+
+
 def wrap():
     run = Scenario("wrap", first_epoch=0xFFFFFFF4, epochs=27, seed=0x5EED000A, lanes=skewed(2))
     run.gap(2, run.at(16, 0.3), 16)
@@ -271,4 +293,4 @@ def wrap():
 
 
 RUNS = [workload, ppm_slow_late, ppm_fast_late, latency, lane_reset, reset, lock_loss, config_pending, config_drop,
-        apply_unaligned, wrap]
+        apply_unaligned, wrap, lane_faults]

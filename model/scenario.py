@@ -15,6 +15,8 @@ PASS_DONE_PS = 450_000            # epoch start to the end of the pass it asked 
 POP_EARLIEST_PS = 10_000          # epoch start to the first pop of its block
 TAIL_PS = 400_000                 # run end after the start of the last epoch
 LOCK_PS = 64 * 2_400              # 64 headers in a row, at the fastest lane clock
+SLOT_PS = 2_424.2424              # lane slot at 412.5 MHz
+BLOCK_PS = 2_500                  # two samples at 800 MSa/s
 
 # CASE FILE LAYOUT, 64-BIT WORDS
 EVENT_BASE = 0x040
@@ -40,6 +42,8 @@ FLAG_FORBIDDEN = 16
 EVENT_RESET = 1
 EVENT_CORRUPT = 2
 EVENT_GAP = 3
+EVENT_BAD_IDLE = 4
+EVENT_BAD_SPREAD = 5
 
 # HEADER FLAGS
 RUN_SCAN_CLOCK = 1
@@ -69,6 +73,7 @@ class Packet:
     good: bool = False
     applied: int = None
     late: bool = False
+    reset_mask: int = 0
 
 
 @dataclass
@@ -80,6 +85,7 @@ class Disruption:
     note: str = ""
     packet: object = None
     relock_ps: int = 0            # the lanes can lock again from here on
+    settle_ps: int = None         # the lanes can align again from here on, if later than time_ps
 
 
 class ScheduleError(Exception):
@@ -129,8 +135,8 @@ class Scenario:
         """Time to send all but the last word: every slot that rx_valid is held low costs an idle slot."""
         need = int((len(words) - 1) * IDLE_PS * 1.03) + 100_000
         for kind, gap_lane, time_ps, cycles in self.events:
-            if kind == EVENT_GAP and gap_lane == lane and start_ps - EPOCH_PS <= time_ps <= (end_ps or time_ps):
-                need += cycles * IDLE_PS
+            if kind in (EVENT_GAP, EVENT_BAD_IDLE) and gap_lane == lane and start_ps - EPOCH_PS <= time_ps <= (end_ps or time_ps):
+                need += (cycles + 1) * IDLE_PS
         return need
 
     def send(self, words, end_ps, lane=0, start_ps=None, flags=None, note=""):
@@ -197,6 +203,7 @@ class Scenario:
         flags = [(index == 0, False) for index in range(len(prefix))] + [(True, False), (False, False), (False, True)]
         packet = self.send(words, end_ps, flags=flags, note=note)
         packet.good = True
+        packet.reset_mask = mask & 0xF
         if mask & 0xF:
             lanes = tuple(lane for lane in range(4) if mask >> lane & 1)
             self.disruptions.append(Disruption(end_ps, end_ps + END_WINDOW_PS, "align", lanes, note, packet, end_ps + 16_000))
@@ -208,10 +215,42 @@ class Scenario:
         self.disruptions.append(Disruption(time_ps, time_ps, "align", (lane,), note, None, time_ps + blocks * 2_400))
         self.notes.append(f"{note}: lane {lane}, {blocks} blocks from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)}")
 
+    def corrupt_idles(self, lane, time_ps, blocks=32, note="lock loss on idle blocks"):
+        """Every lane sends an idle block in every second slot, so the lanes slip together and
+        data keeps flowing. Only this lane's idle blocks have bad headers, and 32 of them
+        place 16 in one window whatever its phase."""
+        self.events.append((EVENT_BAD_SPREAD, lane, time_ps, blocks))
+        until = time_ps + round(2 * blocks * SLOT_PS)
+        self.disruptions.append(Disruption(time_ps, until, "align", (lane,), note, None, until))
+        self.notes.append(f"{note}: lane {lane}, {blocks} idle blocks from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)}")
+
     def gap(self, lane, time_ps, cycles, note="rx_valid low"):
         """rx_valid low for some cycles in a row, with invalid headers on the bus."""
         self.events.append((EVENT_GAP, lane, time_ps, cycles))
         self.notes.append(f"{note}: lane {lane}, {cycles} cycles from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)}")
+
+    def bad_idle(self, time_ps, cycles=15, note="pause and bad idle header"):
+        """Every lane holds rx_valid low for some cycles and then sends one idle block with
+        a bad header. One bad header in a window must not unlock a lane, and the idle block
+        carries no sample, so the output runs on."""
+        for lane in range(4):
+            self.events.append((EVENT_BAD_IDLE, lane, time_ps, cycles))
+        self.notes.append(f"{note}: every lane, {cycles} cycles from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)}")
+
+    def overflow(self, lane, time_ps, cycles, note="elastic buffer overflow"):
+        """One lane falls silent for long enough that the other lanes' elastic buffers
+        overflow. The lanes align again once the silent lane has caught up to within 12
+        blocks, at the rate of the spare slots."""
+        if cycles <= 16:
+            raise ScheduleError(f"{self.name}: {note} is too short to overflow a lane")
+        lag = cycles * SLOT_PS / BLOCK_PS
+        rate = 1 / SLOT_PS - 1 / BLOCK_PS
+        settle = time_ps + round((lag - 12) / rate)
+        others = tuple(other for other in range(4) if other != lane)
+        self.events.append((EVENT_GAP, lane, time_ps, cycles))
+        self.disruptions.append(Disruption(time_ps, time_ps + round(cycles * SLOT_PS), "align", others, note, None,
+                                           time_ps, settle))
+        self.notes.append(f"{note}: lane {lane} silent for {cycles} cycles from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)}")
 
     def reset(self, time_ps, duration_ps, note="rst_n"):
         self.events.append((EVENT_RESET, 0, time_ps, duration_ps))
@@ -245,7 +284,7 @@ class Scenario:
         epochs = set(range(self.required_from, self.epochs))
         for disruption in self.disruptions:
             low = self.epoch_of(disruption.time_ps - 300_000)
-            high = self.epoch_of(disruption.time_ps) + (5 if disruption.kind == "align" else 9)
+            high = self.epoch_of(disruption.settle_ps or disruption.time_ps) + (5 if disruption.kind == "align" else 9)
             epochs -= set(range(low, high + 1))
         return epochs
 
@@ -360,7 +399,7 @@ class Scenario:
         # PACKETS
         address = PACKET_BASE
         for packet in self.packets:
-            put(address, (packet.lane << 56) | len(packet.words))
+            put(address, (packet.lane << 56) | (packet.reset_mask << 48) | len(packet.words))
             put(address + 1, packet.start_ps)
             put(address + 2, packet.end_min_ps)
             put(address + 3, packet.end_max_ps)

@@ -29,6 +29,8 @@ module pinedale_bf_tb;
   localparam int EVENT_RESET = 1;
   localparam int EVENT_CORRUPT = 2;
   localparam int EVENT_GAP = 3;
+  localparam int EVENT_BAD_IDLE = 4;
+  localparam int EVENT_BAD_SPREAD = 5;
 
   // TIMING, PS
   localparam longint EPOCH_PS = 1280000;
@@ -37,6 +39,7 @@ module pinedale_bf_tb;
   localparam longint LAUNCH_PS = 500;      // rx inputs change this long after rx_clk rises
   localparam longint WATCHDOG_PS = 20000000;
   localparam int MIN_RELEASE_CYCLES = 15;  // input edge to deskew read, at least
+  localparam int UNLOCK_CYCLES = 8;        // lock stage to beam_valid low, one cycle of margin
 
   // OUTPUT HASH
   localparam logic [63:0] FNV_OFFSET = 64'hCBF29CE484222325;
@@ -113,6 +116,7 @@ module pinedale_bf_tb;
   int          packets;
   int          packet_lane [MAX_PACKETS];
   int          packet_words [MAX_PACKETS];
+  logic [3:0]  packet_reset_mask [MAX_PACKETS];
   int          packet_address [MAX_PACKETS];
   longint      packet_start_ps [MAX_PACKETS];
   longint      packet_end_min_ps [MAX_PACKETS];
@@ -121,12 +125,28 @@ module pinedale_bf_tb;
   // LANE STATE
   int          corrupt_left [4];
   int          gap_left [4];
+  int          bad_idle_left [4];
+  int          spread_left [4];
+  bit          spread_bad [4];
   longint      slots_sent [4];
   longint      data_sent [4];
   longint      config_sent [4];
   longint      gaps_sent [4];
   longint      block_edge_ps [4][1024];   // rx_clk edge that registered data block m, at m mod 1024
   longint      block_tag [4][1024];
+
+  // LOCK MODEL
+  // Windows of 64 valid blocks follow the locking header back to back, as in clause 49.
+  // A reset, a lane reset or a silence long enough to overflow a lane loses the window
+  // phase, and 31 bad headers in a row find it again.
+  bit          model_known [4];
+  bit          model_locked [4];
+  int          good_run [4];
+  int          bad_run [4];
+  int          window_blocks [4];
+  int          window_errors [4];
+  longint      quiet_from_ps [4];
+  longint      quiet_until_ps [4];
 
   // OUTPUT STATE
   bit          in_epoch;
@@ -230,6 +250,7 @@ module pinedale_bf_tb;
     for (int p = 0; p < packets; p++) begin
       packet_lane[p] = int'(case_mem[address][59:56]);
       packet_words[p] = int'(case_mem[address][15:0]);
+      packet_reset_mask[p] = case_mem[address][51:48];
       packet_start_ps[p] = longint'(case_mem[address + 1]);
       packet_end_min_ps[p] = longint'(case_mem[address + 2]);
       packet_end_max_ps[p] = longint'(case_mem[address + 3]);
@@ -309,6 +330,8 @@ module pinedale_bf_tb;
       int           packet;
       int           word;
       logic [33:0]  entry;
+      longint       rx_period_ps;
+      bit           spread_slot;
 
       rx_valid[k] = 1'b0;
       rx_header[k] = 2'b00;
@@ -323,6 +346,7 @@ module pinedale_bf_tb;
       word = 0;
       while (packet < packets && packet_lane[packet] != k)
         packet++;
+      rx_period_ps = longint'(SLOT_FS / (1.0 + real'(ppm[k]) * 1.0e-6) / 1000.0);
 
       forever begin
         @(posedge rx_clk[k]);
@@ -336,10 +360,22 @@ module pinedale_bf_tb;
         header = HDR_CTRL;
         payload = {56'b0, TYPE_IDLE};
 
+        spread_slot = 1'b0;
+        if (gap_left[k] == 0 && bad_idle_left[k] == 0 && spread_left[k] > 0) begin
+          spread_slot = spread_left[k] % 2 == 0;
+          spread_left[k]--;
+        end
+
         // A lane that starts late joins the stream at the current block.
         if (gap_left[k] > 0) begin
           valid = 1'b0;
           gap_left[k]--;
+        end else if (bad_idle_left[k] > 0) begin
+          header = t[12] ? 2'b00 : 2'b11;
+          bad_idle_left[k]--;
+        end else if (spread_slot) begin
+          if (spread_bad[k])
+            header = t[12] ? 2'b00 : 2'b11;
         end else if (t < lane_start_ps[k]) begin
           header = t[12] ? 2'b00 : 2'b11;
           payload = {mix32(32'(t)), mix32(32'(t) ^ 32'h5555)};
@@ -372,6 +408,10 @@ module pinedale_bf_tb;
           if (word == packet_words[packet]) begin
             if (t > packet_end_max_ps[packet])
               fail($sformatf("lane %0d packet %0d ended at %0d ps, after its window", k, packet, t));
+            for (int lane = 0; lane < 4; lane++) begin
+              if (packet_reset_mask[packet][lane])
+                model_known[lane] = 1'b0;
+            end
             word = 0;
             packet++;
             while (packet < packets && packet_lane[packet] != k)
@@ -396,6 +436,10 @@ module pinedale_bf_tb;
           corrupt_left[k]--;
         end
 
+        // The block is registered at the next edge and the lock stage acts one edge later.
+        if (valid)
+          model_header(k, header == HDR_DATA || header == HDR_CTRL, t + 2 * rx_period_ps + UNLOCK_CYCLES * period_ps);
+
         #(real'(LAUNCH_PS) / 1000.0);
         if (valid) begin
           scrambled = scramble(state, payload);
@@ -405,7 +449,7 @@ module pinedale_bf_tb;
           rx_data[k] = scrambled[63:0];
         end else begin
           rx_valid[k] = 1'b0;
-          rx_header[k] = 2'(t);
+          rx_header[k] = gaps_sent[k][0] ? 2'b11 : 2'b00;
           rx_data[k] = {mix32(32'(t) ^ 32'hA5A5), mix32(32'(t))};
         end
       end
@@ -421,6 +465,9 @@ module pinedale_bf_tb;
     for (int k = 0; k < 4; k++) begin
       corrupt_left[k] = 0;
       gap_left[k] = 0;
+      bad_idle_left[k] = 0;
+      spread_left[k] = 0;
+      spread_bad[k] = 1'b0;
       slots_sent[k] = 0;
       data_sent[k] = 0;
       config_sent[k] = 0;
@@ -436,6 +483,8 @@ module pinedale_bf_tb;
         #(real'(time_ps - now_ps()) / 1000.0);
       if (kind == EVENT_RESET) begin
         $display("rst_n low at %0.3f ns for %0d ps", $realtime, argument);
+        for (int other = 0; other < 4; other++)
+          model_known[other] = 1'b0;
         rst_n = 1'b0;
         #(real'(argument) / 1000.0);
         rst_n = 1'b1;
@@ -445,9 +494,62 @@ module pinedale_bf_tb;
       end else if (kind == EVENT_GAP) begin
         $display("lane %0d: rx_valid low for %0d cycles from %0.3f ns", lane, argument, $realtime);
         gap_left[lane] = int'(argument);
+        if (argument > 16) begin
+          for (int other = 0; other < 4; other++)
+            model_known[other] = 1'b0;
+        end
+      end else if (kind == EVENT_BAD_IDLE) begin
+        $display("lane %0d: rx_valid low for %0d cycles from %0.3f ns, then an idle block with a bad header",
+                 lane, argument, $realtime);
+        gap_left[lane] = int'(argument);
+        bad_idle_left[lane] = 1;
+      end else if (kind == EVENT_BAD_SPREAD) begin
+        $display("every lane: an idle block in every second slot from %0.3f ns, %0d with bad headers on lane %0d",
+                 $realtime, argument, lane);
+        for (int other = 0; other < 4; other++) begin
+          spread_left[other] = 2 * int'(argument);
+          spread_bad[other] = other == lane;
+        end
       end
     end
   end
+
+  // An unlock must drop beam_valid, and no release can follow within an epoch.
+  task automatic model_header(input int k, input bit good, input longint deadline_ps);
+    bad_run[k] = good ? 0 : bad_run[k] + 1;
+    if (!model_locked[k]) begin
+      good_run[k] = good ? good_run[k] + 1 : 0;
+      if (good_run[k] == 64) begin
+        model_locked[k] = 1'b1;
+        window_blocks[k] = 0;
+        window_errors[k] = 0;
+      end
+    end else begin
+      if (!good)
+        window_errors[k]++;
+      if (window_errors[k] == 16) begin
+        model_locked[k] = 1'b0;
+        good_run[k] = 0;
+        if (model_known[k]) begin
+          quiet_from_ps[k] = deadline_ps;
+          quiet_until_ps[k] = deadline_ps + EPOCH_PS;
+          $display("lane %0d: 16th bad header of a window at %0.3f ns, beam_valid low from %0.3f ns",
+                   k, $realtime, real'(deadline_ps) / 1000.0);
+        end
+      end else begin
+        window_blocks[k]++;
+        if (window_blocks[k] == 64) begin
+          window_blocks[k] = 0;
+          window_errors[k] = 0;
+        end
+      end
+    end
+    if (bad_run[k] >= 31) begin
+      model_known[k] = 1'b1;
+      model_locked[k] = 1'b0;
+      good_run[k] = 0;
+    end
+  endtask
 
   // OUTPUT CHECKS
   // Outputs are sampled on the falling edge, half a cycle after the rising edge that launched them.
@@ -493,6 +595,12 @@ module pinedale_bf_tb;
     end
 
     valid_total++;
+    for (int k = 0; k < 4; k++) begin
+      if (launch_ps >= quiet_from_ps[k] && launch_ps < quiet_until_ps[k]) begin
+        fail($sformatf("beam_valid high %0d ps after the bound for lane %0d's lock loss", launch_ps - quiet_from_ps[k], k));
+        return;
+      end
+    end
     if (beam_epoch) begin
       relative_ps = launch_ps - t0_ps;
       offset = relative_ps < 0 ? -1 : int'(relative_ps / EPOCH_PS);
@@ -638,6 +746,14 @@ module pinedale_bf_tb;
         block_edge_ps[k][i] = 0;
         block_tag[k][i] = -1;
       end
+      model_known[k] = 1'b1;
+      model_locked[k] = 1'b0;
+      good_run[k] = 0;
+      bad_run[k] = 0;
+      window_blocks[k] = 0;
+      window_errors[k] = 0;
+      quiet_from_ps[k] = -1;
+      quiet_until_ps[k] = -1;
     end
 
     if (!$value$plusargs("dump=%d", dump_offset))

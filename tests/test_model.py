@@ -11,6 +11,7 @@ from model.coding import (
 )
 from model.datapath import Beam, Datapath, fractional_delay, sample, straight_slots, tree_word
 from model.runs import MU_UNIT, SIDEREAL_RATE, Numbers, crossing, mixed_pairs
+from model.scenario import EVENT_BAD_IDLE, EVENT_BAD_SPREAD, Scenario, ScheduleError
 from model.tracker import D_MAX, RATE_MAX, RATE_MIN, Pair, from_physical
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -232,6 +233,42 @@ def test_reset_gives_zero():
     datapath = Datapath(1, 2, [(0, None), (1, [beam, beam]), (4, None)])
     assert any(datapath.outputs(2)[0])
     assert not any(datapath.outputs(4)[0])
+
+
+# SCENARIOS
+def test_overflow_waits_for_the_silent_lane():
+    run = Scenario("overflow", first_epoch=3, epochs=30, seed=1)
+    run.overflow(1, run.at(17, 0.3), 28)
+    disruption = run.disruptions[0]
+    assert disruption.lanes == (0, 2, 3)
+    # 27 blocks behind, back within 12 blocks after about 0.95 of an epoch.
+    assert run.epoch_of(disruption.settle_ps) == 18
+    assert set(range(17, 24)).isdisjoint(run.required()) and 24 in run.required()
+    assert 17 in run.incomplete()
+    with pytest.raises(ScheduleError):
+        run.overflow(1, run.at(20, 0.3), 16)
+
+
+def test_bad_idle_leaves_every_epoch_required():
+    run = Scenario("bad_idle", first_epoch=3, epochs=20, seed=1)
+    run.bad_idle(run.at(13, 0.3))
+    assert [event[0] for event in run.events] == [EVENT_BAD_IDLE] * 4
+    assert run.required() == set(range(8, 20))
+
+
+def test_lock_loss_on_idle_blocks():
+    run = Scenario("idle_lock_loss", first_epoch=3, epochs=30, seed=1)
+    run.corrupt_idles(2, run.at(22, 0.45))
+    assert run.events == [(EVENT_BAD_SPREAD, 2, run.at(22, 0.45), 32)]
+    assert 22 in run.incomplete() and not {22, 23, 24, 25, 26, 27} & run.required()
+
+
+def test_lane_reset_mask_reaches_the_case_file():
+    run = Scenario("mask", first_epoch=3, epochs=20, seed=1)
+    run.lane_reset(0b0110, run.at(13, 0.9))
+    lines = run.case_lines("test")
+    header = lines[lines.index("@0900") + 1]
+    assert int(header, 16) >> 48 & 0xF == 0b0110
 
 
 # CASE FILES
