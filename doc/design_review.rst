@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - After a lane reset or lock loss on one lane, the other lanes catch AM n during its relock and the late lane's first AM is n+1. All heads show an AM, so the lanes are released 1,024 samples apart with ``beam_valid`` high. Staggered locking at power-up fails alike.
      - high
      - No lane hunts until all four are locked. Lock loss, a lane reset, an over-aged head AM or a misplaced AM is an alignment error that flushes every lane. Release needs four AMs with the same epoch.
-     - bench runs ``lane_reset``, ``lock_loss`` and ``reset``, bit-exact after each realignment
+     - bench runs ``lane_reset``, ``lock_loss``, ``reset`` and ``lane_faults``, bit-exact after each realignment
    * - R2
      - With a pop loop of about 6 cycles and 12 blocks of skew, the early lanes hold 16 blocks, and 17 with one more register. Block 17 is lost and the lanes slip.
      - high
