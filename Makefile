@@ -3,6 +3,7 @@ BUILD_DIR := $(PROJECT_DIR)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NUM_CORES := 8
+PYTHON_EXE ?= python3
 
 # The SDC reads the mode from the environment, as sign-off sets it.
 export SIGNOFF_MODE ?= func
@@ -13,10 +14,12 @@ export ASAP7_USE_VT ?= RVT LVT
 RTL_FILES := $(wildcard $(PROJECT_DIR)/rtl/*.sv)
 LEVELS := bf_lane pinedale_bf
 
-.PHONY: all lane top clean-flow
+LANE_VIEWS := $(addprefix $(BUILD_DIR)/bf_lane/views/,bf_lane.lef bf_lane_slow.lib bf_lane_fast.lib bf_lane_typical.lib)
+
+.PHONY: all lane top signoff clean-flow
 all: lane top
-lane: $(BUILD_DIR)/bf_lane/6_placed.odb $(BUILD_DIR)/bf_lane/timing_summary.txt
-top: $(BUILD_DIR)/pinedale_bf/6_placed.odb $(BUILD_DIR)/pinedale_bf/timing_summary.txt
+lane: $(BUILD_DIR)/bf_lane/final.gds $(LANE_VIEWS) $(BUILD_DIR)/bf_lane/final_timing.txt
+top: $(BUILD_DIR)/pinedale_bf/final.gds $(BUILD_DIR)/pinedale_bf/final_timing.txt
 
 # SYNTHESIS
 # The platform sets DONT_USE_CELLS outright, so the list goes on make's command line.
@@ -28,7 +31,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 orfs_netlist = $(ORFS_WORK)/results/asap7/$(1)/base/1_2_yosys.v
 
-.PHONY: $(foreach stage,synth floorplan pdn scan global_place scan_chains placed timing,$(addsuffix -$(stage),$(LEVELS)))
+.PHONY: $(foreach stage,synth floorplan pdn scan global_place scan_chains placed timing cts grt drt final gds,$(addsuffix -$(stage),$(LEVELS)))
 $(addsuffix -synth,$(LEVELS)): %-synth: $(BUILD_DIR)/%/1_synth.v
 $(addsuffix -floorplan,$(LEVELS)): %-floorplan: $(BUILD_DIR)/%/2_floorplan.odb
 $(addsuffix -pdn,$(LEVELS)): %-pdn: $(BUILD_DIR)/%/3_pdn.odb
@@ -37,6 +40,11 @@ $(addsuffix -global_place,$(LEVELS)): %-global_place: $(BUILD_DIR)/%/5_global_pl
 $(addsuffix -scan_chains,$(LEVELS)): %-scan_chains: $(BUILD_DIR)/%/5_scan_chains.odb
 $(addsuffix -placed,$(LEVELS)): %-placed: $(BUILD_DIR)/%/6_placed.odb
 $(addsuffix -timing,$(LEVELS)): %-timing: $(BUILD_DIR)/%/timing_summary.txt
+$(addsuffix -cts,$(LEVELS)): %-cts: $(BUILD_DIR)/%/7_cts.odb
+$(addsuffix -grt,$(LEVELS)): %-grt: $(BUILD_DIR)/%/8_grt.odb
+$(addsuffix -drt,$(LEVELS)): %-drt: $(BUILD_DIR)/%/9_drt.odb
+$(addsuffix -final,$(LEVELS)): %-final: $(BUILD_DIR)/%/final.odb
+$(addsuffix -gds,$(LEVELS)): %-gds: $(BUILD_DIR)/%/final.gds
 
 $(BUILD_DIR)/%/1_synth.v: flow/%/config.mk $(RTL_FILES)
 	$(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/$*/config.mk clean_synth
@@ -79,15 +87,79 @@ $(BUILD_DIR)/%/6_placed.odb: $(BUILD_DIR)/%/5_scan_chains.odb flow/scripts/detai
 $(BUILD_DIR)/%/timing_summary.txt: $(BUILD_DIR)/%/6_placed.odb flow/scripts/report_timing.tcl $(STAGE_COMMON)
 	$(call openroad_stage,timing,report_timing)
 
-# LANE VIEWS FOR THE TOP
-.PHONY: bf_lane-views
-bf_lane-views: $(BUILD_DIR)/bf_lane/views/bf_lane.lef
+# CLOCK TREE, ROUTE AND FILL
+# The tree and its repair run in func, then the scan chains get their hold repair in shift.
+$(BUILD_DIR)/%/7_cts.odb: $(BUILD_DIR)/%/6_placed.odb flow/scripts/cts.tcl flow/scripts/cts_shift.tcl flow/%/clock_tree.tcl $(STAGE_COMMON)
+	$(call openroad_stage,7_1_cts,cts)
+	$(if $(filter pinedale_bf,$*),$(call openroad_stage,7_1_balance,clock_balance))
+	$(call openroad_stage,7_2_cts_shift,cts_shift)
 
-# An abstract and a timing model of the placed lane, until the routed views exist.
-$(BUILD_DIR)/bf_lane/views/bf_lane.lef $(BUILD_DIR)/bf_lane/views/bf_lane_slow.lib &: $(BUILD_DIR)/bf_lane/6_placed.odb flow/scripts/views.tcl
-	cd $(BUILD_DIR)/bf_lane && PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_LEVEL=bf_lane NUM_CORES=$(NUM_CORES) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
-	-log $(BUILD_DIR)/bf_lane/views.log $(PROJECT_DIR)/flow/scripts/views.tcl
+# The top balances its own registers to the partitions in a session of its own.
+$(BUILD_DIR)/pinedale_bf/7_cts.odb: flow/scripts/clock_balance.tcl
+
+$(BUILD_DIR)/%/8_grt.odb: $(BUILD_DIR)/%/7_cts.odb flow/scripts/grt.tcl $(STAGE_COMMON)
+	$(call openroad_stage,8_grt,grt)
+
+$(BUILD_DIR)/%/9_drt.odb: $(BUILD_DIR)/%/8_grt.odb flow/scripts/drt.tcl $(STAGE_COMMON)
+	$(call openroad_stage,9_drt,drt)
+
+$(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/final.def $(BUILD_DIR)/%/final.spef &: $(BUILD_DIR)/%/9_drt.odb flow/scripts/final.tcl $(STAGE_COMMON)
+	$(call openroad_stage,10_final,final)
+
+$(BUILD_DIR)/%/final_timing.txt: $(BUILD_DIR)/%/final.odb flow/scripts/final_timing.tcl $(STAGE_COMMON)
+	$(call openroad_stage,final_timing,final_timing)
+
+# GDS
+# The technology file's LEF paths count from the DEF's folder, or the vias are lost without an error.
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,$(subst VT,,$(ASAP7_USE_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+STREAM_GDS = $(foreach flavor,$(subst VT,,$(ASAP7_USE_VT)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	$(BUILD_DIR)/bf_lane/views/bf_lane.lef
+
+stream = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/$(1)/klayout.lyt --lef-files $(STREAM_LEFS) $(2) --reference-dir $(BUILD_DIR)/$(1) && \
+	$(PYTHON_EXE) flow/scripts/stream.py --def $(BUILD_DIR)/$(1)/final.def --lyt $(BUILD_DIR)/$(1)/klayout.lyt \
+	  --top $(1) --gds $(3) --out $@ $(4) > $(BUILD_DIR)/$(1)/gds.log 2>&1 || (tail $(BUILD_DIR)/$(1)/gds.log; exit 1)
+
+$(BUILD_DIR)/bf_lane/final.gds: $(BUILD_DIR)/bf_lane/final.def flow/scripts/stream.py
+	$(call stream,bf_lane,,$(STREAM_GDS))
+
+# The fakerams have no layout and stay black boxes. The lane's GDS goes first, so that the cells
+# it shares with the top are taken once.
+$(BUILD_DIR)/pinedale_bf/final.gds: $(BUILD_DIR)/pinedale_bf/final.def $(BUILD_DIR)/bf_lane/final.gds flow/scripts/stream.py
+	$(call stream,pinedale_bf,$(TOP_MACRO_LEFS),$(BUILD_DIR)/bf_lane/final.gds $(STREAM_GDS),--allow-empty 'fakeram.*')
+
+# LANE VIEWS FOR THE TOP
+# One session a corner, from the routed and extracted lane.
+.PHONY: bf_lane-views
+bf_lane-views: $(LANE_VIEWS)
+
+$(LANE_VIEWS) &: $(BUILD_DIR)/bf_lane/final.odb $(BUILD_DIR)/bf_lane/final.spef flow/scripts/views.tcl flow/sdc/bf_lane.sdc
+	for corner in slow fast typical; do \
+	  cd $(BUILD_DIR)/bf_lane && VIEW_CORNER=$$corner PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LEVEL=bf_lane NUM_CORES=$(NUM_CORES) \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	  -log $(BUILD_DIR)/bf_lane/views_$$corner.log $(PROJECT_DIR)/flow/scripts/views.tcl || exit 1; \
+	done
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, then the installed sign-off on each, lane first.
+SIGNOFF_DIR := $(PROJECT_DIR)/build/signoff
+.PHONY: signoff signoff-lane signoff-top
+signoff: signoff-lane signoff-top
+signoff-lane: lane
+	signoff run signoff/bf_lane.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)/bf_lane
+signoff-top: top signoff-lane
+	signoff run signoff/pinedale_bf.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)/pinedale_bf
+
+# LAYOUT PICTURES
+.PHONY: pictures
+pictures: doc/images/bf_lane.png doc/images/pinedale_bf.png
+doc/images/%.png: $(BUILD_DIR)/%/final.def scripts/layout_picture.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/layout_picture.py --def $< --out $@ \
+	  $(addprefix --lef ,$(STREAM_LEFS) $(if $(filter pinedale_bf,$*),$(TOP_MACRO_LEFS)))
 
 # CHECKS
 # CI: the lane through global placement, then the constraint, macro and supply checks and the floorplan targets.
@@ -116,3 +188,6 @@ clean-flow:
 	rm -rf $(BUILD_DIR)/bf_lane $(BUILD_DIR)/pinedale_bf $(ORFS_WORK)
 
 .SECONDARY:
+
+-include scripts/ci.mk
+-include scripts/checks.mk

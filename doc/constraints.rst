@@ -199,6 +199,6 @@ Known gaps
 ----------
 
 * In shift, OpenSTA stops the clock at a clock gate whose SE is held at 1, so the registers behind ``bf_clock_gate`` show as unconstrained in the flow's own ``check_setup``. Sign-off times them. CI runs ``check_setup`` in func only and reads the shift constraints for unmatched queries.
-* The lane views used at the top are written from the placed partition with ideal clocks. The port drivers are removed before ``write_timing_model``, which would otherwise count the clock port's driver into every arc, and the model's clock tree paths are dropped, because before the tree they are the delay of the unbuffered root net (over 1 ns). The views must be written again once the lane has its tree.
-* The lane's timing model is written in func, where its clock pins are ``core_clk`` and ``rx_clk``. In shift the top finds those pins unclocked, because inside the lane the scan clock arrives on ``scan_clk`` through the root muxes. The top's shift mode needs a lane model written in shift, and the sign-off configuration a way to give it.
+* The lane views used at the top are written from the routed and extracted partition, one OpenROAD session per corner (SS, FF and TT), because with several corners loaded every view takes the slow clock-to-output. They are written from a copy of ``flow/sdc/bf_lane.sdc`` without ``set_driving_cell``, which ``write_timing_model`` would otherwise count into every arc, and the clock tree path arcs are kept, so the top balances its tree to them.
+* One lane model serves both of the top's modes. The copy of the SDC also drops the case analysis on ``test_mode`` and ``scan_en`` and creates ``scan_clk`` beside ``core_clk`` and ``rx_clk``, so the model has setup, hold and clock tree arcs against all three clock pins. In func the top clocks only ``core_clk`` and ``rx_clk{k}``, and in shift only ``scan_clk``, so each mode picks its own arcs from the same file. The model carries no case analysis of its own, and the arcs through a deselected root mux input are left unclocked at the top.
 * Neither level's sign-off configuration yet lists the port entries of the table above, so ``signoff run --early`` fails the ``sdc`` check on every port that lacks one.

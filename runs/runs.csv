@@ -8,3 +8,5 @@ r05,lane view without clock tree paths,pinedale_bf,placed,19.0,0.0,54.8,,,3090.8
 r06,CI after global placement,bf_lane,global placement (CI failed: supply pins),,,,0,,,
 r03b,lane with supply fix and test port budgets,bf_lane,placed,148.8,0.0,59.4,0,,2853.3,19097
 r07,top with test port budgets and SRAM derates,pinedale_bf,placed,69.0,0.0,35.8,141,,3090.7,21392
+r08a,lane routed,bf_lane,sign-off FAIL (electrical slack crossings sdc record),115.8,0.0,9.6,0,0,3107.5,21719
+r08b,lane with scan_en tree and shift hold margin,bf_lane,sign-off PASS,121.7,0.0,9.3,0,0,3211.8,22748

@@ -31,11 +31,14 @@ output_ns = [0.0, 3.0]
 load_ff = 10.0
 driver = "BUFx4_ASAP7_75t_R"
 
+# In func the scan ports are held still, and their token budget counts from the chain's clock at
+# its pin, as the SDC writes it.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
@@ -69,3 +72,21 @@ model = ["rtl/sram/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/sram/fakeram7_128x64.sv"]
+
+# CLOCK DOMAIN CROSSINGS
+# Synthesis merges the top Gray bit with the top bit of the binary count, so both names stand.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb.wr_gray", "u_eb.wr_bin[3]", "u_eb.rd_gray", "u_eb.rd_bin[3]", "u_lock.locked", "lane_reset_hold"]
+reason = "Gray pointers of the elastic buffer, block lock and the stretched lane reset, each into a bf_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_rst_sync.stage1", "u_rx_rst_sync.stage1"]
+reason = "the asynchronous reset, synchronized in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_eb.g_entry[*].payload", "u_eb.g_entry[*].kind"]
+reason = "elastic buffer entries, written before the write pointer that shows them crosses and read only after"

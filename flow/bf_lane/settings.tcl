@@ -11,7 +11,7 @@ set tap_distance 25
 
 # PINS
 set south_pin_pitch 0.96               ;# 20 M5 tracks
-set north_pin_pitch 0.48               ;# 10 M5 tracks
+set north_pin_pitch 0.432              ;# 9 M5 tracks, so the 177 north pins fit the edge
 set west_pin_pitch 1.08                ;# 4 rows
 
 # ROUTING LAYERS
@@ -32,3 +32,15 @@ set scan_roots {u_rx_clock_mux/ {0} u_core_clock_mux/ {1}}
 set scan_band 5.4
 set repair_setup 1
 set setup_margin 0
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx12_ASAP7_75t_R}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set hold_margin 15
+set shift_hold_margin 30
+
+# GLOBAL ROUTE
+# M2 carries most of the pin access, so it keeps the most spare capacity.
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}

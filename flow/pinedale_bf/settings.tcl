@@ -1,8 +1,9 @@
 set lane_views $::env(BUILD_DIR)/bf_lane/views
-set macro_libs [list \
-  $platform/lib/NLDM/fakeram7_128x64.lib \
-  $platform/lib/NLDM/fakeram_256x64.lib \
-  $lane_views/bf_lane_slow.lib]
+set sram_libs [list $platform/lib/NLDM/fakeram7_128x64.lib $platform/lib/NLDM/fakeram_256x64.lib]
+set macro_libs {}
+foreach corner {slow fast typical} {
+  dict set macro_libs $corner [concat $sram_libs $lane_views/bf_lane_$corner.lib]
+}
 set macro_lefs [list \
   $platform/lef/fakeram7_128x64.lef \
   $platform/lef/fakeram_256x64.lef \
@@ -45,3 +46,17 @@ set setup_margin 0
 # Both top chains start at the core clock root: scan_in[8] west half, scan_in[9] east half.
 set scan_roots {u_core_mux/ {8 9}}
 set scan_band 5.4
+
+# CLOCK TREE
+set row_height 0.27
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx12_ASAP7_75t_R}
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_delay_step 32.0             ;# ps, one BUFx4 at SS on the short wire to the next
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set hold_margin 15
+set shift_hold_margin 30
+
+# GLOBAL ROUTE
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}

@@ -6,19 +6,49 @@ set flavors [regsub -all {VT} $::env(ASAP7_USE_VT) {}]
 set_thread_count $::env(NUM_CORES)
 suppress_message STA 1212
 
+# The FF SIMPLE RVT file holds a later release, whose XOR and HA cells differ in arcs from SS.
+suppress_message STA 1111
+
 source $project/flow/$level/settings.tcl
 
 # LIBRARIES
-# Slow corner only: placement is judged at SS 0.63 V 100 C.
-proc read_libraries {} {
-  global platform flavors macro_libs
+# Placement is judged at SS 0.63 V 100 C alone. From the clock tree on, repair sees the slow and
+# the fast corner together, and each view is written with the one corner it describes.
+set corner_tags {slow SS fast FF typical TT}
+
+proc cell_libraries {corner} {
+  global platform flavors corner_tags
+  set tag [dict get $corner_tags $corner]
+  set files {}
   foreach flavor $flavors {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*.lib*]
+      # FF has a second SIMPLE RVT release, so take the oldest of each group, as the platform does.
+      lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_*.lib*]] 0]
     }
   }
-  foreach lib $macro_libs {
+  return $files
+}
+
+proc macro_libraries {corner} {
+  global macro_libs
+  if {[dict exists $macro_libs $corner]} {
+    return [dict get $macro_libs $corner]
+  }
+  return {}
+}
+
+proc read_libraries {{corner slow}} {
+  foreach lib [concat [cell_libraries $corner] [macro_libraries $corner]] {
     read_liberty $lib
+  }
+}
+
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [concat [cell_libraries $corner] [macro_libraries $corner]] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -40,9 +70,21 @@ proc read_constraints {} {
   source $platform/setRC.tcl
 }
 
-proc load_stage {odb} {
+# The SDC is read twice after the tree. The first read clocks ideally, and once the tree's
+# parasitics are in, the second adds the reference pins of at_mean_arrival.
+proc read_tree_constraints {} {
+  global project level
+  set ::clock_tree_built 1
+  read_sdc $project/flow/sdc/$level.sdc
+}
+
+proc load_stage {odb {corners slow}} {
   global build
-  read_libraries
+  if {$corners eq "slow"} {
+    read_libraries
+  } else {
+    read_corner_libraries
+  }
   read_db $build/$odb
   read_constraints
 }

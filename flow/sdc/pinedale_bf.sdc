@@ -86,7 +86,9 @@ if {$mode eq "func"} {
   # TEST PORTS
   # scan_en holds every flop on D, so scan_in loads nothing and scan_out is not observed. Each
   # scan port gets a token 100 ps in the domain of its chain (2k lane k rx, 2k+1 lane k core,
-  # 8 and 9 top). scan_clk reaches no register.
+  # 8 and 9 top). scan_clk reaches no register. The core chains count from the mean arrival,
+  # because the top's registers sit about 500 ps down the tree and the last flop of chain 9 is
+  # across the die from its pin.
   for {set lane 0} {$lane < 4} {incr lane} {
     set rx_in [get_ports "scan_in\[[expr {2 * $lane}]\]"]
     set rx_out [get_ports "scan_out\[[expr {2 * $lane}]\]"]
@@ -96,15 +98,15 @@ if {$mode eq "func"} {
     set_input_delay -clock rx_clk$lane -min 0 $rx_in
     set_output_delay -clock rx_clk$lane -max 100 $rx_out
     set_output_delay -clock rx_clk$lane -min 0 $rx_out
-    set_input_delay -clock core_clk -max 100 $core_in
-    set_input_delay -clock core_clk -min 0 $core_in
-    set_output_delay -clock core_clk -max 100 $core_out
-    set_output_delay -clock core_clk -min 0 $core_out
+    set_input_delay {*}$core_clock -max 100 $core_in
+    set_input_delay {*}$core_clock -min 0 $core_in
+    set_output_delay {*}$core_clock -max 100 $core_out
+    set_output_delay {*}$core_clock -min 0 $core_out
   }
-  set_input_delay -clock core_clk -max 100 [get_ports {scan_in[8] scan_in[9] scan_clk}]
-  set_input_delay -clock core_clk -min 0 [get_ports {scan_in[8] scan_in[9] scan_clk}]
-  set_output_delay -clock core_clk -max 100 [get_ports {scan_out[8] scan_out[9]}]
-  set_output_delay -clock core_clk -min 0 [get_ports {scan_out[8] scan_out[9]}]
+  set_input_delay {*}$core_clock -max 100 [get_ports {scan_in[8] scan_in[9] scan_clk}]
+  set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[8] scan_in[9] scan_clk}]
+  set_output_delay {*}$core_clock -max 100 [get_ports {scan_out[8] scan_out[9]}]
+  set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[8] scan_out[9]}]
 }
 
 if {$mode eq "shift"} {

@@ -1,0 +1,24 @@
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+
+# SHIFT HOLD
+# Earlier repairs run in func, where scan_clk is no clock. Every scan_clk path gets its hold repair
+# here, with the shift constraints alone. Later repairs see func only, so the margin is wider.
+set ::env(SIGNOFF_MODE) shift
+load_stage 7_1_cts.odb {slow fast}
+set_dont_use $dont_use
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_tree_constraints
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $shift_hold_margin
+
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+save_stage 7_cts.odb
