@@ -136,7 +136,7 @@ Synthesis merges the top Gray bit with the top bit of the binary count (``wr_gra
 
 Test ports in func and functional ports in shift carry delays that model the tester. Sign-off wants a delay on every port in every mode, so none is left out.
 
-* In func, ``scan_in``, ``scan_clk`` and ``scan_out`` get a token budget of 100 ps (maximum) and 0 ps (minimum) against the clock of the chain they belong to: ``rx_clk`` for the rx chain, ``core_clk`` for the others. ``scan_en`` is 0, so nothing is captured from ``scan_in`` and ``scan_out`` is not observed.
+* In func, ``scan_in``, ``scan_clk`` and ``scan_out`` get a token budget of 100 ps (maximum) and 0 ps (minimum) against the clock of the chain they belong to: ``rx_clk`` for the rx chain, ``core_clk`` for the others. ``scan_en`` is 0, so nothing is captured from ``scan_in`` and ``scan_out`` is not observed. The lane counts them from the clock at its pin. The top counts its ``core_clk`` chains from the mean arrival, because its registers are 400 to 500 ps down the tree and the last flop of chain 9 lies across the die from ``scan_out[9]``.
 * In shift, the functional inputs, the functional clocks among them, change 5000 ps after the scan clock edge. The functional outputs get the token 100 ps.
 
 The delays of every port and mode, as sign-off should hold them, are below. The top's entries for the lanes, the beam output and the scan ports in shift are the specification's limits. The others follow from the partition budgets above and the tester model, and belong in the sign-off configuration of each level.

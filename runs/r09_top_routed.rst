@@ -15,10 +15,18 @@ The partitions' registers sit the lane view's mean ``core_clk`` latency (270 ps 
 
 The balancing runs in a session of its own. In the session that built the tree, every clock arrival read 120 to 190 ps late after the first buffer was added by odb, although the same database read correctly when loaded again. The chain is therefore sized from one measurement on the loaded database and put in at once.
 
-Shift mode
-----------
+Lane view in shift
+------------------
 
-The first attempt at the shift hold repair met 210 ps misses on the D pins of the top's registers behind the partitions' outputs (``ctl_data_q[36]``, total -80.6 ns). In shift ``scan_clk`` reaches the partitions' ``scan_clk`` pins unbuffered from the west edge, while the top's registers are clocked through the register tree. The repair was stopped, and the top now skips it (``doc/constraints.rst``, Known gaps).
+The first shift hold repair at the top met misses of 208 ps on the D pins of the top's registers behind the partitions' outputs, 80.6 ns in all::
+
+   u_lane0/scan_clk (bf_lane)                      29.0
+   u_lane0/ctl_data[36] (bf_lane)         139.7   168.7
+   ctl_data_q[36]$_DFF_P_/D                       168.8   data arrival time
+   ctl_data_q[36]$_DFF_P_/CLK                     368.9
+                                                 -208.1   slack (VIOLATED)
+
+The lane view's arc from ``scan_clk`` to ``ctl_data[36]`` was 158 ps against 431 ps from ``core_clk``, so it left out the partition's clock tree. ``flow/scripts/views.tcl`` creates ``scan_clk`` after the SDC has measured the tree, and ``at_mean_arrival`` propagates only the clocks that exist then, so ``scan_clk`` stayed ideal while the model was written. The views script now propagates it, and the same arc reads 534 ps. The repair was stopped and the top built again from its floorplan on the new views. Read on the database as loaded, the top then met hold in shift by 28.5 ps before routing.
 
 Figures
 -------
@@ -28,13 +36,65 @@ Figures
 
    * - Figure
      - Value
-   * - hold buffers at the tree, func
-     - 1,789
-   * - setup WNS after the tree (ps)
-     - +59.4
+   * - cells of its own, taps and fill aside
+     - 26,963
+   * - cell area (um2)
+     - 3,565
+   * - utilization after routing, macros included
+     - 58%
+   * - hold buffers (tree in func, shift, global route)
+     - 2,165, 2,684, 368
    * - global route overflow
      - 0
-   * - setup WNS at global route (ps)
-     - +26.2
-   * - hold buffers at global route
-     - 582
+   * - setup WNS at global route, before and after repair (ps)
+     - -6.6, +43.2
+   * - detailed route violations
+     - 0, in 23 minutes on 8 threads
+   * - setup WNS, SS func (ps)
+     - +40.9
+   * - hold WNS, SS func (ps)
+     - +26.5
+   * - hold WNS, FF func (ps)
+     - -7.3 (TNS -82.0)
+
+From placement to the routed database the top took 40 minutes, 23 of them in detailed routing.
+
+Hold at FF
+----------
+
+The routed top misses hold at FF by up to 7.3 ps, on ``ctl_data_q`` registers that capture ``u_lane3/ctl_data``::
+
+   u_lane3/core_clk (bf_lane)               135.9
+   u_lane3/ctl_data[7] (bf_lane)    208.7   344.7
+   ctl_data_q[175]$_DFF_P_/D                357.6   data arrival time
+   ctl_data_q[175]$_DFF_P_/CLK              351.9
+                                             -7.3   slack (VIOLATED)
+
+Routed, the top's register tree came out later than its estimate, and the chain that balances it to the partitions was sized on the estimate at SS. At FF the top's registers now sit about 80 ps behind the partitions' (351.9 ps against 135.9 ps at the pin and about 134 ps inside the lane), and the hold repair at global route, on estimated wires, left these endpoints a few ps short. A post-route hold repair would mend them, and the chain should be sized on routed arrivals. Neither was run.
+
+Sign-off
+--------
+
+The whole run of ``signoff/pinedale_bf.toml`` failed these items::
+
+   fail hold/func/FF: -0.007253 ns, u_lane3/ctl_data[7] to ctl_data_q[175]$_DFF_P_/D; 22 of 7959 endpoints miss
+   fail setup/shift/SS: -0.099969 ns, rst_n to u_rst_sync/stage1$_DFF_P_/D
+   fail hold/shift/SS: -0.20228 ns, u_lane0/tap_sum[67] to tap_sum_q[67]$_DFF_P_/D; 492 of 7959 endpoints miss
+   fail output_hold/shift/FF: -0.079967 ns, u_lane0/scan_out[0] to scan_out[0]
+   fail slew/func/SS: 2 pins over; worst u_core_mux/_4_/A2 0.4637 ns (at most 0.32)
+   fail port_skew/func/SS/core_clk: 0.053364 ns (at most 0.05)
+   fail clock/func: 4 register clock pins have no clock: u_lane0/scan_clk ...
+   fail clock/shift: 8 register clock pins have no clock: u_lane0/core_clk, u_lane0/rx_clk ...
+   fail input_delay/shift: core_clk, rx_clk0, rx_clk1 and 270 more: no [[timing.port]] gives input_ns
+   fail period/rx_clk2: the workload test=workload runs rx_clk2 at 2.3981 ns
+
+* The shift hold misses follow from the register tree. Routed, it came out over 100 ps later than its estimate on M5, while ``scan_clk`` reaches the partitions' pins from the west edge with no tree.
+* ``rst_n`` counts its input delay from the reference register of ``at_mean_arrival``, 776 ps down the scan tree at SS, and ``set_max_delay -ignore_clock_latency`` still counts that into its 800 ps bound. It should count from the clock alone, as at the lane.
+* ``flow/pinedale_bf/clock_tree.tcl`` moves the mux's AO21 to the trunk's head and leaves its test_mode inverter and AND gate about 100 um away, hence the slew.
+* One lane view per corner serves both modes, so in each mode some of its clock pins carry no clock. Creating all three clocks in both modes, with logically exclusive groups behind the root muxes, would clock every pin.
+* The port entries for the scan ports in func and for every port in shift were missing from ``signoff/pinedale_bf.toml`` and are now in it.
+* The bench runs lane 2's clock 1% fast, which the power check refuses. The bench is not ours, and ``ir`` could not run without the power.
+
+Every item that a flow change can mend needs the top built again from its floorplan, because the SDC is one of every stage's inputs. That was not done. The open items stand in ``signoff/pending``.
+
+Not checked here: flat timing of the lane inside the top.

@@ -68,3 +68,18 @@ check-targets-bad:
 	openroad -python -exit scripts/check_targets.py --only slvt --lane tests/cases/targets_bad_slvt.def \
 	  --top tests/cases/targets_bad_slvt.def --expect-fail
 	openroad -python -exit scripts/check_targets.py --only ir --signoff tests/cases/targets_bad_ir --expect-fail
+
+# FLAT TIMING
+# The top and its four partitions from each level's sign-off outputs, both modes at SS and FF.
+FLAT_LANE_DIR ?= $(CHECKS_SIGNOFF_DIR)/bf_lane
+FLAT_TOP_DIR ?= $(CHECKS_SIGNOFF_DIR)/pinedale_bf
+.PHONY: check-flat
+check-flat:
+	mkdir -p $(CHECKS_DIR)/flat
+	status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_LANE_DIR=$(FLAT_LANE_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) \
+	  FLAT_REPORT=$(CHECKS_DIR)/flat/$$mode.$$corner.txt PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  sta -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$$mode.$$corner.log 2>&1 || status=1; \
+	  tail -n 8 $(CHECKS_DIR)/flat/$$mode.$$corner.log; \
+	done; done; exit $$status

@@ -10,7 +10,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cells and macros")
 parser.add_argument("--out", required=True)
-parser.add_argument("--width", type=int, default=1200)
+parser.add_argument("--width", type=int, default=1600)
 args = parser.parse_args()
 
 # READ
@@ -33,9 +33,18 @@ layout = view.cellview(0).layout()
 if layout.top_cell() is None:
     sys.exit("no top cell in " + args.def_file)
 
-# SHOW ALL LAYERS
+# LAYERS
+# M1 to M3 and their vias carry only local wiring, which turns the picture into noise at this
+# scale, so only the cell outlines and the upper metals are shown.
 view.max_hier()
 view.add_missing_layers()
+hidden = {"M1", "M2", "M3", "V1", "V2", "V3"}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    if properties.layer_index() >= 0 and layout.get_info(properties.layer_index()).name in hidden:
+        properties.visible = False
+    layer.next()
 view.zoom_fit()
 
 # SAVE

@@ -14,6 +14,25 @@ sdc = ["flow/sdc/pinedale_bf.sdc"]
 name = "shift"
 sdc = ["flow/sdc/pinedale_bf.sdc"]
 
+# PORT BUDGETS
+# The tester's share in each mode, as doc/constraints.rst gives it. The lanes' rx chains have no
+# register at the top, so their mean arrival is the clock at the pin.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [5.0, 5.0]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/sram/fakeram_256x64.sv"]
