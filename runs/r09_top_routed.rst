@@ -95,6 +95,8 @@ The whole run of ``signoff/pinedale_bf.toml`` failed these items::
 * The port entries for the scan ports in func and for every port in shift were missing from ``signoff/pinedale_bf.toml`` and are now in it.
 * The bench runs lane 2's clock 1% fast, which the power check refuses. The bench is not ours, and ``ir`` could not run without the power.
 
+The run ended ``SIGNOFF FAIL pinedale_bf (not signed off): 22 passed; failed: power, ir, slack, clocks, electrical, sdc, constrained``. DRC, LVS, routing, macros, levels and mutants passed on the merged GDS. Sign-off read 726 ps of clock latency at the top's own registers, over the 590 ps of the clock plan, 96 ps of skew, 53 ps of port skew and 51 ps of clock slew. The whole run took 34 minutes with ``-j 8``.
+
 Every item that a flow change can mend needs the top built again from its floorplan, because the SDC is one of every stage's inputs. That was not done. The open items stand in ``signoff/pending``.
 
 Not checked here: flat timing of the lane inside the top.

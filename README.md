@@ -16,30 +16,34 @@ The design is not signed off. The lane partition gives SIGNOFF PASS. The top is 
 | RTL, both levels, `BEAMS` = 2 | complete, not frozen |
 | Reference model and bench (12 runs) | pass at both levels; mutants 27/30 and 16/20 (top), 29/30 and 16/20 (lane) |
 | `bf_lane` to GDS, views for the top | done; `signoff run signoff/bf_lane.toml`: SIGNOFF PASS |
-| `pinedale_bf` placed on the designed floorplan | done; WNS +69.0 ps at placement |
+| `pinedale_bf` placed on the designed floorplan | done; WNS +69.0 ps at placement (run r07) |
 | `pinedale_bf` clock trunk, routing, GDS, whole sign-off | routed with no router violations and streamed; open: hold at FF and in shift behind the partitions' outputs, a slew at the core clock mux, one port at 53.4 ps of skew against 50, a lane view per mode, the workload's rx period, and IR not yet run (`signoff/pending`) |
-| Own checks: scan shift, four-state reset, Gray buses, targets, flat timing | scripts written, each seen failing on a bad input; flat timing and the summed IR drop wait for the top's sign-off outputs |
+| Own checks: scan shift, four-state reset, Gray buses, targets | written, each seen failing on a bad input; the scan shift passed on the lane's stitched netlist, the four-state and Gray checks on the placed design; the summed IR drop waits for the top's IR run |
+| Flat timing and clock insertion across both levels | script written (`make check-flat`), not run yet |
 | Partition outline at 58% utilization | open: the routed lane is at 54.8%; a core of about 5,580 um2 gives 58% |
-| Cell count | about 22,700 placed cells a lane and 21,400 of the top's own before its tree, near 112,000 in all against the planned 109,000 |
+| Cell count | 22,748 placed cells a lane and 26,963 of the top's own after routing, 117,955 in all against the planned 109,000 (two beams; one beam would give about 70,000) |
 
 ## Targets and results
 
-Figures for `bf_lane` come from `signoff run signoff/bf_lane.toml` at commit 0b7dad3 (recorded in `runs/signoff.csv`). Figures for `pinedale_bf` come from its placement run r07 (runs/runs.csv), before the clock tree; its routed figures are in runs/r09_top_routed.rst. Slacks are at SS 0.63 V 100 C with 5% OCV and extracted parasitics, hold also at FF.
+Figures for `bf_lane` come from `signoff run signoff/bf_lane.toml` at commit 0b7dad3, and those for `pinedale_bf` from its whole sign-off run on the flow of commit 7b0c0b0, before that commit added the test-port budgets to `signoff/pinedale_bf.toml` (both recorded in `runs/signoff.csv`; the runs are described in runs/r08_lane_routed.rst and runs/r09_top_routed.rst). Slacks are at SS 0.63 V 100 C with 5% OCV and extracted parasitics, hold also at FF. The top is timed with the lane's Liberty views, so its slacks leave out paths inside the partitions; flat timing across both levels has not been run yet.
 
 | Target | Limit | `bf_lane` | `pinedale_bf` |
 |---|---|---|---|
-| Setup slack, all modes and corners | 0 or more | +121.7 ps | +69.0 ps (placed, ideal clocks) |
-| Hold slack, all modes and corners | 0 or more | +9.3 ps | open |
+| Sign-off verdict | SIGNOFF PASS | PASS | FAIL (misses in `signoff/pending`) |
+| Setup slack, func | 0 or more | +121.7 ps | +40.9 ps |
+| Setup slack, shift | 0 or more | +349.2 ps | -100 ps (`rst_n` budget) |
+| Hold slack, func, FF | 0 or more | +9.3 ps | -7.3 ps |
+| Hold slack, shift | 0 or more | +9.3 ps | -202 ps |
 | Throughput | at least 12,780 input samples per 1,000 cycles | 12,800 (bench) | 12,800 (bench) |
 | Release latency | at most 24 cycles | 20 (bench) | 20 (bench) |
-| rx_clk insertion, skew | 350 ps, 80 ps | 256 ps, 72 ps (SS, lane alone) | open |
-| core_clk insertion, skew | 590 ps, 100 ps (whole domain) | 318 ps, 75 ps inside the lane (SS) | open |
+| rx_clk insertion, skew | 350 ps, 80 ps | 256 ps, 72 ps (SS, lane alone) | not measured flat |
+| core_clk insertion, skew | 590 ps, 100 ps (whole domain) | 318 ps, 75 ps inside the lane (SS) | 726 ps at the top's registers (over), 96 ps |
 | Partition utilization | 58% | 54.8% after routing | |
 | Channels between partitions | at most 12 um | | 10.37 um |
 | SLVT cells | at most 32% | 0% | 0% |
-| Static IR drop | 1% lane, 2% top, 3% summed | 0.20% | open |
-| DRC, LVS, antennas | no error | 0 DRC, LVS pass | open |
-| Cells | 23,000 lane, 17,000 top | 22,748 placed | 21,392 placed, before the tree |
+| Static IR drop | 1% lane, 2% top, 3% summed | 0.20% | not run (workload's rx period) |
+| DRC, LVS | no error | 0 DRC, LVS pass | 0 DRC, LVS pass |
+| Placed cells | 23,000 lane, 17,000 top, 109,000 in all | 22,748 | 26,963 own; 117,955 in all |
 
 ## Running it
 
