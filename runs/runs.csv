@@ -11,3 +11,4 @@ r07,top with test port budgets and SRAM derates,pinedale_bf,placed,69.0,0.0,35.8
 r08a,lane routed,bf_lane,sign-off FAIL (electrical slack crossings sdc record),115.8,0.0,9.6,0,0,3107.5,21719
 r08b,lane with scan_en tree and shift hold margin,bf_lane,sign-off PASS,121.7,0.0,9.3,0,0,3211.8,22748
 r09,top routed on the routed lane's views,pinedale_bf,sign-off FAIL (slack electrical clocks constrained sdc power ir),40.9,0.0,-7.3,0,0,3565.3,26963
+r10,flat timing of both routed levels,pinedale_bf with four bf_lane,routed (flat sta),-401.6,,-589.4,,,,

@@ -19,13 +19,13 @@ The design is not signed off. The lane partition gives SIGNOFF PASS. The top is 
 | `pinedale_bf` placed on the designed floorplan | done; WNS +69.0 ps at placement (run r07) |
 | `pinedale_bf` clock trunk, routing, GDS, whole sign-off | routed with no router violations and streamed; open: hold at FF and in shift behind the partitions' outputs, a slew at the core clock mux, one port at 53.4 ps of skew against 50, a lane view per mode, the workload's rx period, and IR not yet run (`signoff/pending`) |
 | Own checks: scan shift, four-state reset, Gray buses, targets | written, each seen failing on a bad input; the scan shift passed on the lane's stitched netlist, the four-state and Gray checks on the placed design; the summed IR drop waits for the top's IR run |
-| Flat timing and clock insertion across both levels | script written (`make check-flat`), not run yet |
+| Flat timing and clock insertion across both levels | `make check-flat` run (runs/r10_flat_timing.rst): fails, mostly on the top's late register tree |
 | Partition outline at 58% utilization | open: the routed lane is at 54.8%; a core of about 5,580 um2 gives 58% |
 | Cell count | 22,748 placed cells a lane and 26,963 of the top's own after routing, 117,955 in all against the planned 109,000 (two beams; one beam would give about 70,000) |
 
 ## Targets and results
 
-Figures for `bf_lane` come from `signoff run signoff/bf_lane.toml` at commit 0b7dad3, and those for `pinedale_bf` from its whole sign-off run on the flow of commit 7b0c0b0, before that commit added the test-port budgets to `signoff/pinedale_bf.toml` (both recorded in `runs/signoff.csv`; the runs are described in runs/r08_lane_routed.rst and runs/r09_top_routed.rst). Slacks are at SS 0.63 V 100 C with 5% OCV and extracted parasitics, hold also at FF. The top is timed with the lane's Liberty views, so its slacks leave out paths inside the partitions; flat timing across both levels has not been run yet.
+Figures for `bf_lane` come from `signoff run signoff/bf_lane.toml` at commit 0b7dad3, and those for `pinedale_bf` from its whole sign-off run on the flow of commit 7b0c0b0, before that commit added the test-port budgets to `signoff/pinedale_bf.toml` (both recorded in `runs/signoff.csv`; the runs are described in runs/r08_lane_routed.rst and runs/r09_top_routed.rst). Slacks are at SS 0.63 V 100 C with 5% OCV and extracted parasitics, hold also at FF. The top is timed with the lane's Liberty views, so its slacks leave out paths inside the partitions; flat timing across both levels is in runs/r10_flat_timing.rst.
 
 | Target | Limit | `bf_lane` | `pinedale_bf` |
 |---|---|---|---|
@@ -36,8 +36,8 @@ Figures for `bf_lane` come from `signoff run signoff/bf_lane.toml` at commit 0b7
 | Hold slack, shift | 0 or more | +9.3 ps | -202 ps |
 | Throughput | at least 12,780 input samples per 1,000 cycles | 12,800 (bench) | 12,800 (bench) |
 | Release latency | at most 24 cycles | 20 (bench) | 20 (bench) |
-| rx_clk insertion, skew | 350 ps, 80 ps | 256 ps, 72 ps (SS, lane alone) | not measured flat |
-| core_clk insertion, skew | 590 ps, 100 ps (whole domain) | 318 ps, 75 ps inside the lane (SS) | 726 ps at the top's registers (over), 96 ps |
+| rx_clk insertion, skew | 350 ps, 80 ps | 256 ps, 72 ps (SS, lane alone) | 257 ps, 41 ps flat at SS |
+| core_clk insertion, skew | 590 ps, 100 ps (whole domain) | 318 ps, 75 ps inside the lane (SS) | 624 ps and 104 ps flat over the whole domain at SS (over both) |
 | Partition utilization | 58% | 54.8% after routing | |
 | Channels between partitions | at most 12 um | | 10.37 um |
 | SLVT cells | at most 32% | 0% | 0% |
