@@ -166,7 +166,7 @@ module pinedale_bf_tb;
   longint      latency_sum;
   longint      latency_samples;
 
-  // HELPERS
+  // TIME AND HASH FUNCTIONS
   function automatic longint now_ps();
     return longint'($realtime * 1000.0);
   endfunction
