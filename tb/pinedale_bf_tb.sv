@@ -167,8 +167,12 @@ module pinedale_bf_tb;
   longint      latency_samples;
 
   // TIME AND HASH FUNCTIONS
+  // Read into a variable first: Verilator 5.046 truncates $realtime to whole nanoseconds when it
+  // stands inside the scaled cast, which gave the rx clocks up to 1 ns of jitter.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
   function automatic logic [31:0] mix32(input logic [31:0] value);
