@@ -4,14 +4,14 @@ set macro_lefs {}
 # FLOORPLAN
 set utilization 0.58
 set scan_growth 1.12                   ;# scan flops over plain ones
-set repair_growth 1.15                 ;# clock tree, buffering and sizing
+set repair_growth 1.087                ;# routed lane r08b: 1.15 gave 54.8%, this gives about 58%
 set aspect 1.5                         ;# width over height, about 90 x 60 um
 set core_margin 1.08                   ;# four rows, and 20 sites
 set tap_distance 25
 
 # PINS
 set south_pin_pitch 0.96               ;# 20 M5 tracks
-set north_pin_pitch 0.432              ;# 9 M5 tracks, so the 177 north pins fit the edge
+set north_pin_pitch 0.384              ;# 8 M5 tracks, so the 107 pins east of core_clk fit half the edge
 set west_pin_pitch 1.08                ;# 4 rows
 
 # ROUTING LAYERS
@@ -34,8 +34,10 @@ set repair_setup 1
 set setup_margin 0
 
 # CLOCK TREE
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx12_ASAP7_75t_R}
+# LVT buffers: with RVT the routed lane's core tree took 318 ps from its pin at SS (r08b), over
+# the 300 ps that the clock plan gives a partition.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set hold_margin 15
@@ -44,3 +46,6 @@ set shift_hold_margin 30
 # GLOBAL ROUTE
 # M2 carries most of the pin access, so it keeps the most spare capacity.
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
+
+# ECO
+set eco_hold_margin 8                   ;# ps, on extracted parasitics, against flat reads a few ps worse
