@@ -16,6 +16,25 @@ LEVELS := bf_lane pinedale_bf
 
 LANE_VIEWS := $(addprefix $(BUILD_DIR)/bf_lane/views/,bf_lane.lef bf_lane_slow.lib bf_lane_fast.lib bf_lane_typical.lib)
 
+# SOURCE STAMPS
+# A new checkout dates every file anew, so the stages depend on a hash of each source and not on
+# its date. The hash file is rewritten only when the content changes. A new one takes its source's
+# date, so a build made before the stamps existed is not redone.
+STAMP_DIR := $(BUILD_DIR)/stamps
+stamp = $(patsubst %,$(STAMP_DIR)/%.sha256,$(patsubst $(PROJECT_DIR)/%,%,$(1)))
+
+# The bare .SECONDARY below would let a missing stamp count as intermediate, and then its stage
+# runs again. Naming every stamp here prevents that.
+.NOTINTERMEDIATE: $(call stamp,$(RTL_FILES) $(wildcard flow/*/* scripts/*))
+
+# The hash is checked on every call, under -n and -q as well, so that they judge the stages on content.
+.PHONY: FORCE
+$(STAMP_DIR)/%.sha256: FORCE
+	+@$(if $(wildcard $*),,$(error $* is a listed source and does not exist))
+	+@mkdir -p $(@D) && sha256sum $* > $@.new && \
+	  if [ ! -e $@ ]; then touch -r $* $@.new; fi && \
+	  if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
 .PHONY: all lane top signoff clean-flow
 all: lane top
 lane: $(BUILD_DIR)/bf_lane/final.gds $(LANE_VIEWS) $(BUILD_DIR)/bf_lane/final_timing.txt
@@ -31,7 +50,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 orfs_netlist = $(ORFS_WORK)/results/asap7/$(1)/base/1_2_yosys.v
 
-.PHONY: $(foreach stage,synth floorplan pdn scan global_place scan_chains placed timing cts grt drt final gds,$(addsuffix -$(stage),$(LEVELS)))
+.PHONY: $(foreach stage,synth floorplan pdn scan global_place scan_chains placed timing cts grt drt eco final gds,$(addsuffix -$(stage),$(LEVELS)))
 $(addsuffix -synth,$(LEVELS)): %-synth: $(BUILD_DIR)/%/1_synth.v
 $(addsuffix -floorplan,$(LEVELS)): %-floorplan: $(BUILD_DIR)/%/2_floorplan.odb
 $(addsuffix -pdn,$(LEVELS)): %-pdn: $(BUILD_DIR)/%/3_pdn.odb
@@ -43,10 +62,11 @@ $(addsuffix -timing,$(LEVELS)): %-timing: $(BUILD_DIR)/%/timing_summary.txt
 $(addsuffix -cts,$(LEVELS)): %-cts: $(BUILD_DIR)/%/7_cts.odb
 $(addsuffix -grt,$(LEVELS)): %-grt: $(BUILD_DIR)/%/8_grt.odb
 $(addsuffix -drt,$(LEVELS)): %-drt: $(BUILD_DIR)/%/9_drt.odb
+$(addsuffix -eco,$(LEVELS)): %-eco: $(BUILD_DIR)/%/9_eco.odb
 $(addsuffix -final,$(LEVELS)): %-final: $(BUILD_DIR)/%/final.odb
 $(addsuffix -gds,$(LEVELS)): %-gds: $(BUILD_DIR)/%/final.gds
 
-$(BUILD_DIR)/%/1_synth.v: flow/%/config.mk $(RTL_FILES)
+$(BUILD_DIR)/%/1_synth.v: $(call stamp,flow/%/config.mk $(RTL_FILES))
 	$(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/$*/config.mk clean_synth
 	$(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/$*/config.mk $(call orfs_netlist,$*)
 	mkdir -p $(dir $@)
@@ -64,49 +84,69 @@ openroad_stage = cd $(BUILD_DIR)/$* && PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BU
 	openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
 	-log $(BUILD_DIR)/$*/$(1).log $(PROJECT_DIR)/flow/scripts/$(2).tcl
 
-STAGE_COMMON := flow/scripts/load.tcl flow/%/settings.tcl flow/sdc/%.sdc
+STAGE_COMMON := $(call stamp,flow/scripts/load.tcl flow/%/settings.tcl flow/sdc/%.sdc)
 
-$(BUILD_DIR)/%/2_floorplan.odb: $(BUILD_DIR)/%/1_synth.v flow/scripts/floorplan.tcl flow/%/floorplan.tcl $(STAGE_COMMON)
+$(BUILD_DIR)/%/2_floorplan.odb: $(BUILD_DIR)/%/1_synth.v $(call stamp,flow/scripts/floorplan.tcl flow/%/floorplan.tcl) $(STAGE_COMMON)
 	$(call openroad_stage,2_floorplan,floorplan)
 
-$(BUILD_DIR)/%/3_pdn.odb: $(BUILD_DIR)/%/2_floorplan.odb flow/scripts/pdn.tcl $(STAGE_COMMON)
+$(BUILD_DIR)/%/3_pdn.odb: $(BUILD_DIR)/%/2_floorplan.odb $(call stamp,flow/scripts/pdn.tcl) $(STAGE_COMMON)
 	$(call openroad_stage,3_pdn,pdn)
 
-$(BUILD_DIR)/%/4_scan.odb: $(BUILD_DIR)/%/3_pdn.odb flow/scripts/scan.tcl $(STAGE_COMMON)
+$(BUILD_DIR)/%/4_scan.odb: $(BUILD_DIR)/%/3_pdn.odb $(call stamp,flow/scripts/scan.tcl) $(STAGE_COMMON)
 	$(call openroad_stage,4_scan,scan)
 
-$(BUILD_DIR)/%/5_global_place.odb: $(BUILD_DIR)/%/4_scan.odb flow/scripts/global_place.tcl $(STAGE_COMMON)
+$(BUILD_DIR)/%/5_global_place.odb: $(BUILD_DIR)/%/4_scan.odb $(call stamp,flow/scripts/global_place.tcl) $(STAGE_COMMON)
 	$(call openroad_stage,5_global_place,global_place)
 
-$(BUILD_DIR)/%/5_scan_chains.odb: $(BUILD_DIR)/%/5_global_place.odb flow/scripts/scan_chains.tcl $(STAGE_COMMON)
+$(BUILD_DIR)/%/5_scan_chains.odb: $(BUILD_DIR)/%/5_global_place.odb $(call stamp,flow/scripts/scan_chains.tcl) $(STAGE_COMMON)
 	$(call openroad_stage,5_scan_chains,scan_chains)
 
-$(BUILD_DIR)/%/6_placed.odb: $(BUILD_DIR)/%/5_scan_chains.odb flow/scripts/detail_place.tcl $(STAGE_COMMON)
+$(BUILD_DIR)/%/6_placed.odb: $(BUILD_DIR)/%/5_scan_chains.odb $(call stamp,flow/scripts/detail_place.tcl) $(STAGE_COMMON)
 	$(call openroad_stage,6_placed,detail_place)
 
-$(BUILD_DIR)/%/timing_summary.txt: $(BUILD_DIR)/%/6_placed.odb flow/scripts/report_timing.tcl $(STAGE_COMMON)
+$(BUILD_DIR)/%/timing_summary.txt: $(BUILD_DIR)/%/6_placed.odb $(call stamp,flow/scripts/report_timing.tcl) $(STAGE_COMMON)
 	$(call openroad_stage,timing,report_timing)
 
 # CLOCK TREE, ROUTE AND FILL
-# The tree and its repair run in func, then the scan chains get their hold repair in shift.
-$(BUILD_DIR)/%/7_cts.odb: $(BUILD_DIR)/%/6_placed.odb flow/scripts/cts.tcl flow/scripts/cts_shift.tcl flow/%/clock_tree.tcl $(STAGE_COMMON)
+# The tree, the top's balance in each mode, the repair in func, then the scan chains' hold repair
+# in shift.
+$(BUILD_DIR)/%/7_cts.odb: $(BUILD_DIR)/%/6_placed.odb \
+	$(call stamp,flow/scripts/cts.tcl flow/scripts/cts_repair.tcl flow/scripts/cts_shift.tcl flow/%/clock_tree.tcl) \
+	$(STAGE_COMMON)
 	$(call openroad_stage,7_1_cts,cts)
 	$(if $(filter pinedale_bf,$*),$(call openroad_stage,7_1_balance,clock_balance))
-	$(call openroad_stage,7_2_cts_shift,cts_shift)
+	$(if $(filter pinedale_bf,$*),export SIGNOFF_MODE=shift && $(call openroad_stage,7_1_balance_shift,clock_balance))
+	$(call openroad_stage,7_2_cts_repair,cts_repair)
+	$(call openroad_stage,7_3_cts_shift,cts_shift)
 
-# The top balances its own registers to the partitions in a session of its own.
-$(BUILD_DIR)/pinedale_bf/7_cts.odb: flow/scripts/clock_balance.tcl
+# The top balances its own registers to the partitions in a session of its own for each mode.
+$(BUILD_DIR)/pinedale_bf/7_cts.odb: $(call stamp,flow/scripts/clock_balance.tcl flow/pinedale_bf/balance.tcl)
 
-$(BUILD_DIR)/%/8_grt.odb: $(BUILD_DIR)/%/7_cts.odb flow/scripts/grt.tcl $(STAGE_COMMON)
+$(BUILD_DIR)/%/8_grt.odb: $(BUILD_DIR)/%/7_cts.odb $(call stamp,flow/scripts/grt.tcl) $(STAGE_COMMON)
 	$(call openroad_stage,8_grt,grt)
 
-$(BUILD_DIR)/%/9_drt.odb: $(BUILD_DIR)/%/8_grt.odb flow/scripts/drt.tcl $(STAGE_COMMON)
+$(BUILD_DIR)/%/9_drt.odb: $(BUILD_DIR)/%/8_grt.odb $(call stamp,flow/scripts/drt.tcl) $(STAGE_COMMON)
 	$(call openroad_stage,9_drt,drt)
 
-$(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/final.def $(BUILD_DIR)/%/final.spef &: $(BUILD_DIR)/%/9_drt.odb flow/scripts/final.tcl $(STAGE_COMMON)
+# ECO
+# Repair on the routed database with its extracted parasitics, in func and then in shift.
+$(BUILD_DIR)/%/9_drt.spef: $(BUILD_DIR)/%/9_drt.odb $(call stamp,flow/scripts/extract.tcl) $(STAGE_COMMON)
+	export EXTRACT_STAGE=9_drt && $(call openroad_stage,9_drt_extract,extract)
+
+$(BUILD_DIR)/%/9_eco_func.odb: $(BUILD_DIR)/%/9_drt.spef $(call stamp,flow/scripts/eco.tcl) $(STAGE_COMMON)
+	export ECO_INPUT=9_drt ECO_OUTPUT=9_eco_func && $(call openroad_stage,9_eco_func,eco)
+
+$(BUILD_DIR)/%/9_eco_func.spef: $(BUILD_DIR)/%/9_eco_func.odb $(call stamp,flow/scripts/extract.tcl) $(STAGE_COMMON)
+	export EXTRACT_STAGE=9_eco_func && $(call openroad_stage,9_eco_func_extract,extract)
+
+$(BUILD_DIR)/%/9_eco.odb: $(BUILD_DIR)/%/9_eco_func.spef $(call stamp,flow/scripts/eco.tcl) $(STAGE_COMMON)
+	export SIGNOFF_MODE=shift ECO_INPUT=9_eco_func ECO_OUTPUT=9_eco && $(call openroad_stage,9_eco_shift,eco)
+
+$(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/final.def $(BUILD_DIR)/%/final.spef &: $(BUILD_DIR)/%/9_eco.odb \
+	$(call stamp,flow/scripts/final.tcl) $(STAGE_COMMON)
 	$(call openroad_stage,10_final,final)
 
-$(BUILD_DIR)/%/final_timing.txt: $(BUILD_DIR)/%/final.odb flow/scripts/final_timing.tcl $(STAGE_COMMON)
+$(BUILD_DIR)/%/final_timing.txt: $(BUILD_DIR)/%/final.odb $(call stamp,flow/scripts/final_timing.tcl) $(STAGE_COMMON)
 	$(call openroad_stage,final_timing,final_timing)
 
 # GDS
@@ -122,12 +162,13 @@ stream = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(P
 	$(PYTHON_EXE) flow/scripts/stream.py --def $(BUILD_DIR)/$(1)/final.def --lyt $(BUILD_DIR)/$(1)/klayout.lyt \
 	  --top $(1) --gds $(3) --out $@ $(4) > $(BUILD_DIR)/$(1)/gds.log 2>&1 || (tail $(BUILD_DIR)/$(1)/gds.log; exit 1)
 
-$(BUILD_DIR)/bf_lane/final.gds: $(BUILD_DIR)/bf_lane/final.def flow/scripts/stream.py
+$(BUILD_DIR)/bf_lane/final.gds: $(BUILD_DIR)/bf_lane/final.def $(call stamp,flow/scripts/stream.py)
 	$(call stream,bf_lane,,$(STREAM_GDS))
 
 # The fakerams have no layout and stay black boxes. The lane's GDS goes first, so that the cells
 # it shares with the top are taken once.
-$(BUILD_DIR)/pinedale_bf/final.gds: $(BUILD_DIR)/pinedale_bf/final.def $(BUILD_DIR)/bf_lane/final.gds flow/scripts/stream.py
+$(BUILD_DIR)/pinedale_bf/final.gds: $(BUILD_DIR)/pinedale_bf/final.def $(BUILD_DIR)/bf_lane/final.gds \
+	$(call stamp,flow/scripts/stream.py)
 	$(call stream,pinedale_bf,$(TOP_MACRO_LEFS),$(BUILD_DIR)/bf_lane/final.gds $(STREAM_GDS),--allow-empty 'fakeram.*')
 
 # LANE VIEWS FOR THE TOP
@@ -135,7 +176,8 @@ $(BUILD_DIR)/pinedale_bf/final.gds: $(BUILD_DIR)/pinedale_bf/final.def $(BUILD_D
 .PHONY: bf_lane-views
 bf_lane-views: $(LANE_VIEWS)
 
-$(LANE_VIEWS) &: $(BUILD_DIR)/bf_lane/final.odb $(BUILD_DIR)/bf_lane/final.spef flow/scripts/views.tcl flow/sdc/bf_lane.sdc
+$(LANE_VIEWS) &: $(BUILD_DIR)/bf_lane/final.odb $(BUILD_DIR)/bf_lane/final.spef \
+	$(call stamp,flow/scripts/views.tcl flow/sdc/bf_lane.sdc)
 	for corner in slow fast typical; do \
 	  cd $(BUILD_DIR)/bf_lane && VIEW_CORNER=$$corner PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LEVEL=bf_lane NUM_CORES=$(NUM_CORES) \
@@ -156,7 +198,7 @@ signoff-top: top signoff-lane
 # LAYOUT PICTURES
 .PHONY: pictures
 pictures: doc/images/bf_lane.png doc/images/pinedale_bf.png
-doc/images/%.png: $(BUILD_DIR)/%/final.def scripts/layout_picture.py
+doc/images/%.png: $(BUILD_DIR)/%/final.def $(call stamp,scripts/layout_picture.py)
 	mkdir -p $(dir $@)
 	$(PYTHON_EXE) scripts/layout_picture.py --def $< --out $@ \
 	  $(addprefix --lef ,$(STREAM_LEFS) $(if $(filter pinedale_bf,$*),$(TOP_MACRO_LEFS)))

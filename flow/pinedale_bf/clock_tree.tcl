@@ -1,10 +1,10 @@
-# CORE_CLK TRUNK AND H
-# The trunk rises from the core_clk pin up the channel between lanes 1 and 2, and a symmetric H
-# above the partitions reaches each partition's core_clk pin at its north-edge centre. The top's
-# own registers hang off the trunk's head through u_core_mux and a tree of their own.
+# CLOCK TRUNKS AND H
+# The core trunk rises from the core_clk pin up the channel between lanes 1 and 2, and a symmetric
+# H above the partitions reaches each partition's core_clk pin at its north-edge centre. The scan
+# clock gets the same H to the partitions' scan_clk pins on their west edges. The top's own
+# registers hang off the core trunk's head through u_core_mux and a tree of their own.
 set db [ord::get_db]
 set block [ord::get_db_block]
-set root_net [[$block findBTerm core_clk] getNet]
 set mux [$block findInst u_core_mux/_4_]
 set register_net [[$mux findITerm Y] getNet]
 
@@ -24,43 +24,58 @@ proc clock_buffer {name master x y input} {
   return $output
 }
 
-set lanes {}
-foreach lane {0 1 2 3} {
-  set inst [$block findInst u_lane$lane]
-  set pin [$inst findITerm core_clk]
-  lassign [$pin getAvgXY] found x y
-  lappend lanes [list $pin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  $pin disconnect
+# A buffer next to the port takes over every load of the port's net.
+proc clock_root {name port x y} {
+  global block clock_root_buffer
+  set port_net [[$block findBTerm $port] getNet]
+  set loads [$port_net getITerms]
+  set output [clock_buffer $name $clock_root_buffer $x $y $port_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
 }
-[$mux findITerm A1] disconnect
 
-# Row heights above the partitions' north halo, and the channel's centre under the H.
-set lane_top [ord::dbu_to_microns [[[$block findInst u_lane0] getBBox] yMax]]
-set h_y [expr {$lane_top + $lane_halo + 2 * $row_height}]
-set lane_x [lmap entry $lanes {lindex $entry 1}]
-set centre_x [expr {([lindex $lane_x 1] + [lindex $lane_x 2]) / 2}]
-set arm_x [list [expr {([lindex $lane_x 0] + [lindex $lane_x 1]) / 2}] [expr {([lindex $lane_x 2] + [lindex $lane_x 3]) / 2}]]
-
-# Trunk
-set trunk_net [clock_buffer clock_trunk $clock_root_buffer $centre_x 1.0 $root_net]
-set centre_net [clock_buffer clock_h_centre $clock_root_buffer $centre_x $h_y $trunk_net]
-
-# H arms and leaves, one leaf right above each partition pin
-foreach arm {0 1} {
-  set arm_net [clock_buffer clock_h_arm$arm $clock_root_buffer [lindex $arm_x $arm] $h_y $centre_net]
-  foreach lane [list [expr {2 * $arm}] [expr {2 * $arm + 1}]] {
-    lassign [lindex $lanes $lane] pin x y
-    set leaf_net [clock_buffer clock_h_lane$lane $clock_root_buffer $x $h_y $arm_net]
-    $pin connect $leaf_net
+# Each H has a centre, two arms and four leaves on one row above the partitions. Its leaves stand
+# right above the pins that it feeds, so the four pins are reached alike.
+proc clock_h {prefix input pins x_of_pin y} {
+  global clock_root_buffer
+  set centre_x [expr {([lindex $x_of_pin 1] + [lindex $x_of_pin 2]) / 2}]
+  set centre_net [clock_buffer ${prefix}_h_centre $clock_root_buffer $centre_x $y $input]
+  foreach arm {0 1} {
+    set first [expr {2 * $arm}]
+    set arm_x [expr {([lindex $x_of_pin $first] + [lindex $x_of_pin [expr {$first + 1}]]) / 2}]
+    set arm_net [clock_buffer ${prefix}_h_arm$arm $clock_root_buffer $arm_x $y $centre_net]
+    foreach lane [list $first [expr {$first + 1}]] {
+      set leaf_net [clock_buffer ${prefix}_h_lane$lane $clock_root_buffer [lindex $x_of_pin $lane] $y $arm_net]
+      [lindex $pins $lane] connect $leaf_net
+    }
   }
 }
 
-# REGISTER TREE
-# The mux stands at the trunk's head. The SRAMs come off the register net before the tree, since
-# the builder would give them a tree of their own, clocked well ahead of the registers.
-$mux setLocation [microns [expr {$centre_x + 2.0}]] [microns [expr {$h_y + $row_height}]]
-$mux setPlacementStatus PLACED
-[$mux findITerm A1] connect $trunk_net
+# MACRO CLOCK PINS
+# The builder would give the partitions and the SRAMs trees of their own, clocked well ahead of
+# the registers, so their clock pins come off until the register tree is built.
+proc lane_pins {name} {
+  global block
+  set pins {}
+  set nets {}
+  set x_of_pin {}
+  foreach lane {0 1 2 3} {
+    set pin [[$block findInst u_lane$lane] findITerm $name]
+    lassign [$pin getAvgXY] found x y
+    lappend pins $pin
+    lappend nets [$pin getNet]
+    lappend x_of_pin [ord::dbu_to_microns $x]
+    $pin disconnect
+  }
+  return [list $pins $nets $x_of_pin]
+}
+lassign [lane_pins core_clk] core_pins core_nets core_x
+lassign [lane_pins scan_clk] scan_pins scan_nets scan_x
+lassign [lane_pins rx_clk] rx_pins rx_nets rx_x
+
 set srams {}
 foreach iterm [$register_net getITerms] {
   set inst [$iterm getInst]
@@ -69,9 +84,27 @@ foreach iterm [$register_net getITerms] {
     $iterm disconnect
   }
 }
-clock_tree_synthesis -clk_nets [$register_net getName] -root_buf $clock_root_buffer -buf_list $clock_buffers \
+
+# MUX AT THE TRUNK'S HEAD
+# Its test_mode inverter and scan clock gate come along, so that no net of the mux spans the die.
+set lane_top [ord::dbu_to_microns [[[$block findInst u_lane0] getBBox] yMax]]
+set h_y [expr {$lane_top + $lane_halo + 2 * $row_height}]
+set centre_x [expr {([lindex $core_x 1] + [lindex $core_x 2]) / 2}]
+set offset 0.0
+foreach inst [$block getInsts] {
+  if {[string match u_core_mux/* [$inst getName]]} {
+    $inst setLocation [microns [expr {$centre_x + 2.0 + $offset}]] [microns [expr {$h_y + $row_height}]]
+    $inst setPlacementStatus PLACED
+    set offset [expr {$offset + 1.0}]
+  }
+}
+
+# REGISTER TREE
+# The stock builder, from the ports, with the partitions off: it balances the branches behind
+# the clock gates against the free ones, which it does not do for a list of nets.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -apply_ndr none
+  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets -apply_ndr none
 
 # Each SRAM takes the register tree's leaf net whose driver is nearest its clock pin.
 set leaves {}
@@ -107,3 +140,18 @@ foreach iterm $srams {
   puts [format "Clock: [$inst getName] on [$best getName], %.1f um from its driver" [ord::dbu_to_microns $best_distance]]
 }
 
+# TRUNKS
+# Whatever the builder put on the port nets moves behind the trunk buffers.
+set channel_x [expr {([lindex $core_x 1] + [lindex $core_x 2]) / 2}]
+set trunk_net [clock_root clock_trunk core_clk $channel_x 1.0]
+clock_h clock $trunk_net $core_pins $core_x $h_y
+
+set scan_pin [lindex [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBoxes] 0]
+set scan_pin_y [ord::dbu_to_microns [expr {([$scan_pin yMin] + [$scan_pin yMax]) / 2}]]
+set scan_trunk_net [clock_root scan_trunk scan_clk 1.5 $scan_pin_y]
+clock_h scan $scan_trunk_net $scan_pins [lmap x $scan_x {expr {$x + 0.5}}] $h_y
+
+# The rx clocks go straight from their pins to the partitions.
+foreach pin $rx_pins net $rx_nets {
+  $pin connect $net
+}

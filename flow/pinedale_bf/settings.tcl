@@ -49,8 +49,9 @@ set scan_band 5.4
 
 # CLOCK TREE
 set row_height 0.27
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx12_ASAP7_75t_R}
+# LVT buffers, as in the partitions, to keep the trunk and the register tree short
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_delay_step 32.0             ;# ps, one BUFx4 at SS on the short wire to the next
 set clock_cluster_size 20
@@ -60,3 +61,6 @@ set shift_hold_margin 30
 
 # GLOBAL ROUTE
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# ECO
+set eco_hold_margin 8                   ;# ps, on extracted parasitics, against flat reads a few ps worse

@@ -4,9 +4,10 @@ source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 # Earlier repairs run in func, where scan_clk is no clock. Every scan_clk path gets its hold repair
 # here, with the shift constraints alone. Later repairs see func only, so the margin is wider.
 set ::env(SIGNOFF_MODE) shift
-load_stage 7_1_cts.odb {slow fast}
+load_stage 7_2_cts.odb {slow fast}
 set_dont_use $dont_use
 set_wire_rc -clock -layer M5
+propagate_clocks
 estimate_parasitics -placement
 read_tree_constraints
 report_worst_slack -min -digits 1

@@ -1,5 +1,5 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
-load_stage 9_drt.odb
+load_stage 9_eco.odb
 
 # FILL
 # Every row is filled to the last site, so the wells and rails run unbroken for the deck.

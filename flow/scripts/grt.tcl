@@ -10,6 +10,7 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 50 -congestion_report_file $build/8_grt_congestion.rpt -verbose
 
 # TIMING AT GLOBAL ROUTE
+propagate_clocks
 estimate_parasitics -global_routing
 read_tree_constraints
 report_worst_slack -max -digits 1

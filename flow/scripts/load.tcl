@@ -70,6 +70,14 @@ proc read_constraints {} {
   source $platform/setRC.tcl
 }
 
+# Once the tree is built, clocks are propagated before any parasitics are estimated. The
+# estimator leaves the nets of an ideal clock without wires, and the top's tree then read 130 to
+# 240 ps early at SS against the same database with its wires.
+proc propagate_clocks {} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+}
+
 # The SDC is read twice after the tree. The first read clocks ideally, and once the tree's
 # parasitics are in, the second adds the reference pins of at_mean_arrival.
 proc read_tree_constraints {} {

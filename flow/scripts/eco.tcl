@@ -1,0 +1,78 @@
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+
+# ECO ON THE ROUTED DATABASE
+# Timing from the parasitics extracted off the routed stage, repair in the mode that SIGNOFF_MODE
+# names, and routing for only the nets whose pins changed.
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+load_stage $input.odb {slow fast}
+set_dont_use $dont_use
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/$input.spef
+}
+read_tree_constraints
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+global_route -start_incremental
+set changed [dict create]
+
+# REPAIR
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# LEGALIZATION
+# Only new and resized cells move; the rest are locked around the placer.
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 2]
+  }
+}
+global_connect
+check_placement -verbose
+
+# ROUTING
+# Every net of a new, moved or resized cell loses its wires and is routed again.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] location master status
+    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    puts "ECO: $name removed"
+  }
+}
+puts "ECO: [dict size $changed] nets to route again"
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $build/${output}_congestion.rpt
+if {[dict size $changed]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  detailed_route -output_drc $build/${output}_drc.rpt -verbose 1
+}
+
+save_stage $output.odb
