@@ -3,7 +3,7 @@ Verification
 
 The design is verified at the top level by one self-checking bench, ``tb/pinedale_bf_tb.sv``, written from the specification and the interface document without reading the RTL bodies. The bench drives four lane transmitters on independent rx clocks (clause 49 scrambler, one AM per epoch, idle insertion for rate matching, configuration packets in lane 0's idle slots, per-lane skew and header faults) from a sample source at exactly 800 MSa/s. Every output with ``beam_valid`` high is compared bit for bit with the Python reference model in ``model/``, through hashes of each 64 outputs per beam that the model writes into ``tests/cases``. The lane partition is tested where it stands, through ``dut.u_lane0`` to ``dut.u_lane3``.
 
-The model's own tests are in ``tests/test_model.py`` (CRC against zlib, scrambler round trip, clamps, weights at the mu extremes, a sidereal trajectory against the closed-form polynomial, and that the committed case files are current).
+The model's own tests are in ``tests/test_model.py`` (CRC against zlib, scrambler round trip, clamps, weights at the mu extremes, a sidereal trajectory against the closed-form polynomial, the schedules of the lane events, and that the committed case files are current).
 
 Runs
 ----
@@ -32,42 +32,84 @@ Runs
    * - ``apply_unaligned``
      - an apply epoch skipped by a realignment and an apply pass made while the lanes are not aligned
    * - ``wrap``
-     - epoch numbers through 2^32
+     - epoch numbers through 2^32, and eight pauses that fill lane 2's elastic buffer exactly
    * - ``lane_faults``
-     - pauses followed by a bad idle header on every lane, an elastic buffer overflow behind a silent lane, and a short ``rst_n`` before an AM
+     - pauses followed by a bad idle header on every lane, an elastic buffer overflow behind a silent lane, a short ``rst_n`` before an AM, and ``rst_n`` while lane 0 is dark
 
 Every run checks that ``beam_data`` and ``beam_epoch`` are zero while ``beam_valid`` is low, that ``beam_valid`` rises only with ``beam_epoch``, that each epoch holds exactly 1,024 valid outputs in sequence, that outputs follow their samples by less than half an epoch, and that a minimum number of epochs is compared.
+
+Lane stimulus
+-------------
+
+Two lane events are aimed at mutants that the other runs cannot see (see Surviving mutants).
+
+* A fill pauses every lane for 27 cycles and one lane (lane 2 in ``wrap``) 21 cycles after the others. That lane keeps sending while no pop can be made, so its deskew FIFO fills and its elastic buffer takes the rest. It is still paused when the pops resume. Every lane comes back with the same backlog, so the skew is as before, and the outputs of the epoch are compared as usual. A lead of 21 cycles leaves the buffer full for 11 cycles, 20 never fill it and 22 overflow it. The episodes are 1.5 epochs apart, so the oldest entry of the full buffer moves on by five each time and every entry is the oldest once.
+* In an outage a lane holds ``rx_valid`` low and loses the blocks due meanwhile, so it comes back on schedule. After an outage across ``rst_n``, lane 0 of ``lane_faults`` sends bad headers on its idle blocks past the next AM. Idle blocks come every 33 slots at 0 ppm, and 66 around an AM, so the lane cannot finish 64 good headers before that AM has gone by. The release must then wait for the AM after it. The outage keeps lane 0 from writing while the core half comes out of reset.
+
+Bench clock fault
+-----------------
+
+Under Verilator 5.046, ``longint'($realtime * 1000.0)`` in ``now_ps()`` truncated ``$realtime`` to whole nanoseconds before scaling it. Every time the bench took from ``now_ps()`` was up to 1 ns early. Each rx clock edge is scheduled from it, so the rx clocks ran with up to 1 ns of jitter, and the workload run had a mean rx period of 2.398 ns instead of 2.424 ns. Every run of the bench before commit ca304ec ran the rx clocks with that jitter. This includes the figures that this document gave before (a mean release latency of 17.8 cycles).
+
+``now_ps()`` now reads ``$realtime`` into a ``realtime`` variable and scales that. Every rx period is then 2.424 or 2.425 ns at 0 ppm, and all 12 runs pass.
 
 Results
 -------
 
-Figures from ``signoff run --only lock,design,bench`` on both levels, at the commit that adds the ``lane_faults`` run.
+Figures from ``signoff run signoff/pinedale_bf.toml`` and ``signoff run signoff/bf_lane.toml``, each with ``--only lock,design,bench,mutants,coverage -j 4``. The first column is commit ca304ec. The second adds the fill episodes to ``wrap`` and the dark lane reset to ``lane_faults``. The mutant draw is the same in both.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Goal
-     - Measured
-   * - ``bench_input_samples_per_kcycle``
+     - ca304ec
+     - with the new episodes
+   * - ``bench_input_samples_per_kcycle`` (``workload``)
      - at least 12,780
      - 12,800
-   * - ``bench_release_latency_cycles``
+     - 12,800
+   * - release latency, cycles (``latency``, 3,072 blocks)
      - at most 24
-     - 20 (the maximum over 3,072 blocks; mean 17.8)
+     - min 17, mean 17.27, max 20
+     - min 17, mean 17.27, max 20
    * - mutants, top (all, control)
      - 26 of 30, 14 of 20
      - 27 of 30, 16 of 20
+     - 27 of 30, 17 of 20
    * - mutants, lane (all, control)
      - 26 of 30, 14 of 20
      - 29 of 30, 16 of 20
+     - 29 of 30, 17 of 20
+   * - line coverage, top
+     - at least 90%
+     - 100% (780 of 780)
+     - 100% (780 of 780)
+   * - branch coverage, top
+     - at least 90%
+     - 99.7% (315 of 316)
+     - 99.7% (315 of 316)
+   * - line coverage, lane
+     - at least 90%
+     - 100% (201 of 201)
+     - 100% (201 of 201)
+   * - branch coverage, lane
+     - at least 90%
+     - 98.2% (56 of 57)
+     - 98.2% (56 of 57)
+   * - simulation time of the 12 runs, top
+     - under 40 s
+     - 12.3 s
+     - 13.3 s
+
+The branch that no run reaches at either level is the ``scan_clk`` arm of ``bf_clock_mux`` (``test_mode`` high), because the bench does not run scan.
 
 The release latency is measured from the input edge of the latest lane to the output, less the specification's minimum front end of 15 core cycles, so it is an upper bound.
 
 Surviving mutants
 -----------------
 
-Each survivor was given a better test where a port-level test can see it. These remain:
+Each survivor was given a better test where a port-level test can see it. These remain, at ca304ec and with the new episodes alike:
 
 .. list-table::
    :header-rows: 1
@@ -89,11 +131,12 @@ Each survivor was given a better test where a port-level test can see it. These 
    * - ``bf_elastic_buffer``: write pointer reset value
      - the extra reads land while the FIFOs flush or hunt, and the specification does not fix the release epoch closely enough to see a one-epoch delay
    * - ``bf_lane``: core half not reset by ``rst_n`` (three mutants)
-     - weights kept from before the reset are masked by the disabled crossbar map, and everything else is flushed or relocked before any output
-   * - ``bf_elastic_buffer``: entry 4 of lane 2 clocked on every write
-     - shows only with the buffer exactly full and its oldest block in entry 4; the next block overflows the lane and the flush discards the damaged entry. Reaching it would mean tuning the stimulus to internal pointer phases
-   * - ``bf_lane``: rx half not reset by ``rst_n``
-     - the short ``rst_n`` in ``lane_faults`` was meant to see it as an early release, but the read side's reset puts the pointers out of step and the lane unlocks, so the release comes at the same epoch. The test stays, since it checks a rule of the specification
+     - weights kept from before the reset are masked by the disabled crossbar map, and everything else is flushed or relocked before any output. The dark lane reset in ``lane_faults`` does not see them either
+
+Two former survivors are now caught:
+
+* ``bf_elastic_buffer``, entry 4 of lane 2 clocked on every write. It damages the entry only while the buffer is exactly full with its oldest block in entry 4 and no block is written. The overflow in ``lane_faults`` reaches full, but the next block overflows the lane and the flush discards the damaged entry. The fill episodes in ``wrap`` hold the buffer full with every entry oldest in turn, and the outputs of epoch +29 then differ from the model.
+* ``bf_lane``, rx half not reset by ``rst_n``. With the short ``rst_n`` in ``lane_faults`` the core half's reset puts the pointers out of step, the next write overflows the buffer and the lane unlocks, so the release comes at the same epoch. That test stays, since it checks a rule of the specification. In the dark lane reset no block is written until the pointers agree again, so the lane stays locked. The release then comes at epoch +31 instead of +32, and ``beam_valid`` rises in epoch +33, which the model forbids.
 
 Known weaknesses
 ----------------
@@ -101,4 +144,6 @@ Known weaknesses
 * A single invalid header on a data block while locked drops the block, and the lane runs two samples off until the next expected AM pop (specification, "Block lock"). The bench does not inject it, because the outputs of that epoch are then wrong by design.
 * The exact epoch at which ``beam_valid`` rises is not visible at the ports, so the bench holds it between a lower and an upper bound.
 * The 64-cycle hunt timeout is not reached by any run, since a lane that waits on its head AM overflows its elastic buffer first.
+* The fill lead of 21 cycles was set by watching lane 2's elastic buffer from a debug copy of the bench, so this stimulus, unlike the rest, rests on the RTL. A change that makes it overflow lane 2 shows as missing epochs in ``wrap``, but a change that leaves the buffer one block short of full passes without filling it.
+* Only lane 2's elastic buffer is filled, and only lane 0 is held out of lock after ``rst_n``.
 * Scan mode is not run by this bench. ``make check-scan`` shifts every chain of the netlists instead.

@@ -264,7 +264,7 @@ def apply_unaligned():
 
 
 def lane_faults():
-    run = Scenario("lane_faults", first_epoch=0x40, epochs=30, seed=0x5EED000C,
+    run = Scenario("lane_faults", first_epoch=0x40, epochs=36, seed=0x5EED000C,
                    lanes=[Lane(skew=2, phase_ps=137), Lane(skew=0, phase_ps=750),
                           Lane(skew=1, phase_ps=1363), Lane(skew=3, phase_ps=1976)])
     numbers = Numbers(12)
@@ -278,17 +278,29 @@ def lane_faults():
 
     run.overflow(1, run.at(17, 0.3), 28, note="lane 1 silent, so the other lanes overflow")
     run.reset(run.at(25, 0.93), 20_000, note="rst_n too late for the lanes to lock before the next AM")
+
+    # Lane 0 sends nothing across rst_n and then bad idle headers past the next AM. Its rx half
+    # must relock after rst_n, and it cannot finish 64 good headers until that AM has passed.
+    dark = run.at(30, 0.5)
+    run.outage(0, dark - 12_000, 40, note="lane 0 dark across rst_n")
+    relock = run.dirty_idles(0, dark + 90_000, run.at(31, 0.3), note="bad idle headers on lane 0 after rst_n")
+    run.reset(dark, 20_000, relock_ps=relock, note="rst_n while lane 0 is dark")
     return run
 
 
 def wrap():
-    run = Scenario("wrap", first_epoch=0xFFFFFFF4, epochs=27, seed=0x5EED000A, lanes=skewed(2))
+    run = Scenario("wrap", first_epoch=0xFFFFFFF4, epochs=36, seed=0x5EED000A, lanes=skewed(2))
     run.gap(2, run.at(16, 0.3), 16)
     numbers = Numbers(10)
     beams = [Beam(straight_slots(), 3, mixed_pairs(numbers, 1)), Beam(straight_slots(12), 250, clamp_pairs(numbers))]
     run.point(beams, 12, run.at(10, 0.5), "on_time", note="pointing applying at epoch 0")
     beams = [Beam(straight_slots(7), 0, clamp_pairs(numbers)), Beam(full_scale_slots(3), 31, mixed_pairs(numbers, 1))]
     run.point(beams, 10, run.at(21, 0.5), "late", note="pointing applying late across the wrap")
+
+    # A lead of 21 cycles fills lane 2's elastic buffer exactly, and one of 22 overflows it. The
+    # oldest entry of the full buffer moves on by five at each episode, so every entry is oldest once.
+    for index in range(8):
+        run.fill(2, run.at(22 + 1.5 * index, 0.3), 27, 21, note="lane 2's elastic buffer full")
     return run
 
 

@@ -17,6 +17,8 @@ TAIL_PS = 400_000                 # run end after the start of the last epoch
 LOCK_PS = 64 * 2_400              # 64 headers in a row, at the fastest lane clock
 SLOT_PS = 2_424.2424              # lane slot at 412.5 MHz
 BLOCK_PS = 2_500                  # two samples at 800 MSa/s
+IDLE_SPACING = 33                 # slots from one idle block to the next at 0 ppm
+FILL_HOLD = 12                    # slots for the front end, pop loop and pointer crossing
 
 # CASE FILE LAYOUT, 64-BIT WORDS
 EVENT_BASE = 0x040
@@ -44,6 +46,9 @@ EVENT_CORRUPT = 2
 EVENT_GAP = 3
 EVENT_BAD_IDLE = 4
 EVENT_BAD_SPREAD = 5
+EVENT_OUTAGE = 6
+EVENT_DIRTY_IDLES = 7
+EVENT_FILL = 8
 
 # HEADER FLAGS
 RUN_SCAN_CLOCK = 1
@@ -134,8 +139,9 @@ class Scenario:
     def need_ps(self, lane, words, start_ps, end_ps=None):
         """Time to send all but the last word: every slot that rx_valid is held low costs an idle slot."""
         need = int((len(words) - 1) * IDLE_PS * 1.03) + 100_000
-        for kind, gap_lane, time_ps, cycles in self.events:
-            if kind in (EVENT_GAP, EVENT_BAD_IDLE) and gap_lane == lane and start_ps - EPOCH_PS <= time_ps <= (end_ps or time_ps):
+        for kind, gap_lane, time_ps, cycles, *_ in self.events:
+            paused = (kind in (EVENT_GAP, EVENT_BAD_IDLE) and gap_lane == lane) or kind == EVENT_FILL
+            if paused and start_ps - EPOCH_PS <= time_ps <= (end_ps or time_ps):
                 need += (cycles + 1) * IDLE_PS
         return need
 
@@ -252,9 +258,43 @@ class Scenario:
                                            time_ps, settle))
         self.notes.append(f"{note}: lane {lane} silent for {cycles} cycles from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)}")
 
-    def reset(self, time_ps, duration_ps, note="rst_n"):
+    def fill(self, lane, time_ps, cycles, lead, note="elastic buffer filled"):
+        """Every lane holds rx_valid low for some cycles, this one lead cycles after the
+        others. It gains lead blocks on them while no pop can be made, and its elastic buffer
+        takes what the deskew FIFO cannot. It must stay paused until the pops are back. Each
+        lane comes back with the same backlog, so the skew is as before."""
+        if not FILL_HOLD <= lead < cycles:
+            raise ScheduleError(f"{self.name}: {note} must pause lane {lane} before the others return and until the pops are back")
+        self.events.append((EVENT_FILL, lane, time_ps, cycles, lead))
+        self.notes.append(f"{note}: every lane paused for {cycles} cycles from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)}, lane {lane} {lead} cycles later")
+
+    def outage(self, lane, time_ps, cycles, note="link outage"):
+        """rx_valid low for some cycles, and the blocks due meanwhile are lost, so the lane
+        comes back on schedule with no backlog to catch up."""
+        until = time_ps + round(cycles * SLOT_PS)
+        self.events.append((EVENT_OUTAGE, lane, time_ps, cycles))
+        self.disruptions.append(Disruption(time_ps, until, "align", (lane,), note, None, until))
+        self.notes.append(f"{note}: lane {lane} dark for {cycles} cycles from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)}")
+
+    def dirty_idles(self, lane, time_ps, until_ps, note="bad idle headers"):
+        """Bad headers on every idle block of the lane. Idle blocks come every 33 slots at
+        0 ppm and 66 around an AM, so a lane out of lock can start its 64 good headers no
+        earlier than the last idle block before the first AM. Returns that time."""
+        first_am = self.at(self.epoch_of(time_ps) + 1)
+        if self.lanes[lane].ppm != 0 or self.lanes[lane].gap_every != 0:
+            raise ScheduleError(f"{self.name}: {note} needs a lane at 0 ppm with no rx gaps")
+        if until_ps < first_am + round(2 * IDLE_SPACING * SLOT_PS):
+            raise ScheduleError(f"{self.name}: {note} ends before the lane is past its first AM")
+        self.events.append((EVENT_DIRTY_IDLES, lane, time_ps, until_ps - time_ps))
+        self.lane_free[lane] = max(self.lane_free[lane], until_ps + 100_000)
+        self.notes.append(f"{note}: lane {lane} from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)} to phase {self.phase_of(until_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(until_ps)}")
+        return first_am - round((IDLE_SPACING + 1) * SLOT_PS)
+
+    def reset(self, time_ps, duration_ps, note="rst_n", relock_ps=None):
+        """relock_ps holds back the lanes' lock when a lane's stimulus keeps it out of lock after rst_n."""
+        relock = max(time_ps + duration_ps, relock_ps or 0)
         self.events.append((EVENT_RESET, 0, time_ps, duration_ps))
-        self.disruptions.append(Disruption(time_ps, time_ps, "reset", (0, 1, 2, 3), note, None, time_ps + duration_ps))
+        self.disruptions.append(Disruption(time_ps, time_ps, "reset", (0, 1, 2, 3), note, None, relock, relock_ps))
         self.timeline.append((self.epoch_of(time_ps) + 1, None))
         for lane in range(4):
             self.lane_free[lane] = max(self.lane_free[lane], time_ps + duration_ps + 600_000)
@@ -383,10 +423,12 @@ class Scenario:
         put(29, len(self.events))
 
         # EVENTS
-        for index, (kind, lane, time_ps, argument) in enumerate(sorted(self.events, key=lambda event: event[2])):
+        for index, (kind, lane, time_ps, argument, *more) in enumerate(sorted(self.events, key=lambda event: event[2])):
             put(EVENT_BASE + 4 * index, (kind << 8) | lane)
             put(EVENT_BASE + 4 * index + 1, time_ps)
             put(EVENT_BASE + 4 * index + 2, argument)
+            if more:
+                put(EVENT_BASE + 4 * index + 3, more[0])
 
         # EPOCHS
         for offset, (flags, starts, chunks, window) in enumerate(self.records()):

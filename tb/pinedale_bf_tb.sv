@@ -31,6 +31,9 @@ module pinedale_bf_tb;
   localparam int EVENT_GAP = 3;
   localparam int EVENT_BAD_IDLE = 4;
   localparam int EVENT_BAD_SPREAD = 5;
+  localparam int EVENT_OUTAGE = 6;
+  localparam int EVENT_DIRTY_IDLES = 7;
+  localparam int EVENT_FILL = 8;
 
   // TIMING, PS
   localparam longint EPOCH_PS = 1280000;
@@ -125,6 +128,10 @@ module pinedale_bf_tb;
   // LANE STATE
   int          corrupt_left [4];
   int          gap_left [4];
+  int          outage_left [4];
+  int          fill_lead_left [4];
+  int          fill_cycles [4];
+  longint      dirty_until_ps [4];
   int          bad_idle_left [4];
   int          spread_left [4];
   bit          spread_bad [4];
@@ -364,14 +371,27 @@ module pinedale_bf_tb;
         header = HDR_CTRL;
         payload = {56'b0, TYPE_IDLE};
 
+        if (fill_lead_left[k] > 0) begin
+          fill_lead_left[k]--;
+          if (fill_lead_left[k] == 0)
+            gap_left[k] = fill_cycles[k];
+        end
+
         spread_slot = 1'b0;
         if (gap_left[k] == 0 && bad_idle_left[k] == 0 && spread_left[k] > 0) begin
           spread_slot = spread_left[k] % 2 == 0;
           spread_left[k]--;
         end
 
-        // A lane that starts late joins the stream at the current block.
-        if (gap_left[k] > 0) begin
+        // A lane that starts late or comes back from an outage joins the stream at the current block.
+        if (outage_left[k] > 0) begin
+          valid = 1'b0;
+          outage_left[k]--;
+          if ((t - t0_ps) / BLOCK_PS - longint'(skew[k]) > block) begin
+            block = (t - t0_ps) / BLOCK_PS - longint'(skew[k]);
+            am_sent = 1'b0;
+          end
+        end else if (gap_left[k] > 0) begin
           valid = 1'b0;
           gap_left[k]--;
         end else if (bad_idle_left[k] > 0) begin
@@ -427,6 +447,9 @@ module pinedale_bf_tb;
             valid = 1'b0;
         end
 
+        if (valid && header == HDR_CTRL && payload[7:0] == TYPE_IDLE && t < dirty_until_ps[k])
+          header = t[12] ? 2'b00 : 2'b11;
+
         slots_sent[k]++;
         if (header == HDR_DATA)
           data_sent[k]++;
@@ -464,11 +487,16 @@ module pinedale_bf_tb;
   initial begin
     longint time_ps;
     longint argument;
+    longint lead;
     int kind;
     int lane;
     for (int k = 0; k < 4; k++) begin
       corrupt_left[k] = 0;
       gap_left[k] = 0;
+      outage_left[k] = 0;
+      fill_lead_left[k] = 0;
+      fill_cycles[k] = 0;
+      dirty_until_ps[k] = 0;
       bad_idle_left[k] = 0;
       spread_left[k] = 0;
       spread_bad[k] = 1'b0;
@@ -483,6 +511,7 @@ module pinedale_bf_tb;
       lane = int'(case_mem[EVENT_BASE + 4 * i][1:0]);
       time_ps = longint'(case_mem[EVENT_BASE + 4 * i + 1]);
       argument = longint'(case_mem[EVENT_BASE + 4 * i + 2]);
+      lead = longint'(case_mem[EVENT_BASE + 4 * i + 3]);
       if (time_ps > now_ps())
         #(real'(time_ps - now_ps()) / 1000.0);
       if (kind == EVENT_RESET) begin
@@ -507,6 +536,23 @@ module pinedale_bf_tb;
                  lane, argument, $realtime);
         gap_left[lane] = int'(argument);
         bad_idle_left[lane] = 1;
+      end else if (kind == EVENT_OUTAGE) begin
+        $display("lane %0d: dark for %0d cycles from %0.3f ns, losing its blocks", lane, argument, $realtime);
+        outage_left[lane] = int'(argument);
+        model_known[lane] = 1'b0;
+      end else if (kind == EVENT_DIRTY_IDLES) begin
+        $display("lane %0d: bad headers on idle blocks from %0.3f ns for %0d ps", lane, $realtime, argument);
+        dirty_until_ps[lane] = time_ps + argument;
+      end else if (kind == EVENT_FILL) begin
+        $display("every lane: rx_valid low for %0d cycles from %0.3f ns, lane %0d %0d cycles later", argument, $realtime, lane, lead);
+        for (int other = 0; other < 4; other++) begin
+          if (other == lane) begin
+            fill_lead_left[other] = int'(lead);
+            fill_cycles[other] = int'(argument);
+          end else begin
+            gap_left[other] = int'(argument);
+          end
+        end
       end else if (kind == EVENT_BAD_SPREAD) begin
         $display("every lane: an idle block in every second slot from %0.3f ns, %0d with bad headers on lane %0d",
                  $realtime, argument, lane);

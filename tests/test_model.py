@@ -11,7 +11,9 @@ from model.coding import (
 )
 from model.datapath import Beam, Datapath, fractional_delay, sample, straight_slots, tree_word
 from model.runs import MU_UNIT, SIDEREAL_RATE, Numbers, crossing, mixed_pairs
-from model.scenario import EVENT_BAD_IDLE, EVENT_BAD_SPREAD, Scenario, ScheduleError
+from model.scenario import (
+    EVENT_BAD_IDLE, EVENT_BAD_SPREAD, EVENT_DIRTY_IDLES, EVENT_FILL, EVENT_OUTAGE, Lane, Scenario, ScheduleError,
+)
 from model.tracker import D_MAX, RATE_MAX, RATE_MIN, Pair, from_physical
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -261,6 +263,41 @@ def test_lock_loss_on_idle_blocks():
     run.corrupt_idles(2, run.at(22, 0.45))
     assert run.events == [(EVENT_BAD_SPREAD, 2, run.at(22, 0.45), 32)]
     assert 22 in run.incomplete() and not {22, 23, 24, 25, 26, 27} & run.required()
+
+
+def test_dark_lane_holds_back_the_release():
+    run = Scenario("dark", first_epoch=3, epochs=30, seed=1)
+    dark = run.at(20, 0.5)
+    run.outage(0, dark - 12_000, 40)
+    relock = run.dirty_idles(0, dark + 90_000, run.at(21, 0.3))
+    run.reset(dark, 20_000, relock_ps=relock)
+    assert [event[0] for event in run.events] == [EVENT_OUTAGE, EVENT_DIRTY_IDLES, 1]
+    # Lane 0 can lock only after the AM of epoch 21, so the release is at 22 at the earliest.
+    assert {21, 22, 23} <= run.forbidden() and 24 not in run.forbidden()
+    assert 20 in run.incomplete()
+    assert run.lane_free[0] > run.at(21, 0.3)
+    with pytest.raises(ScheduleError):
+        run.dirty_idles(0, dark + 90_000, run.at(21, 0.05))
+
+
+def test_dirty_idles_need_a_steady_lane():
+    run = Scenario("dirty", first_epoch=3, epochs=30, seed=1, lanes=[Lane(ppm=100), Lane(), Lane(), Lane()])
+    with pytest.raises(ScheduleError):
+        run.dirty_idles(0, run.at(20, 0.5), run.at(22, 0.3))
+
+
+def test_fill_leaves_every_epoch_required():
+    run = Scenario("fill", first_epoch=3, epochs=20, seed=1)
+    run.fill(2, run.at(13, 0.3), 27, 21)
+    assert run.events == [(EVENT_FILL, 2, run.at(13, 0.3), 27, 21)]
+    assert run.required() == set(range(8, 20)) and not run.forbidden() - {0, 1}
+    lines = run.case_lines("test")
+    events = lines[lines.index("@0040") + 1:lines.index("@0040") + 5]
+    assert [int(word, 16) for word in events] == [EVENT_FILL << 8 | 2, run.at(13, 0.3), 27, 21]
+    with pytest.raises(ScheduleError):
+        run.fill(2, run.at(15, 0.3), 27, 8)
+    with pytest.raises(ScheduleError):
+        run.fill(2, run.at(15, 0.3), 20, 21)
 
 
 def test_lane_reset_mask_reaches_the_case_file():
