@@ -1,5 +1,5 @@
 # CONTINUOUS INTEGRATION
-# The test command of the README: the sign-off command's early groups and mutants on both levels,
+# The test command of the README: the sign-off command's early groups, mutants and coverage on both levels,
 # the model, the lane through global placement, early constraint runs on both levels and the floorplan check.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_OUT := $(PROJECT_DIR)/build/ci
@@ -14,8 +14,8 @@ ci-model:
 
 ci-function:
 	signoff lock
-	signoff run signoff/pinedale_bf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pinedale_bf
-	signoff run signoff/bf_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bf_lane
+	signoff run signoff/pinedale_bf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pinedale_bf
+	signoff run signoff/bf_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bf_lane
 
 # The top is judged on its synthesized netlist, which reads the placed lane's views.
 ci-early: ci-lane bf_lane-views $(BUILD_DIR)/pinedale_bf/1_synth.v
