@@ -186,10 +186,13 @@ $(LANE_VIEWS) &: $(BUILD_DIR)/bf_lane/final.odb $(BUILD_DIR)/bf_lane/final.spef 
 	done
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, then the installed sign-off on each, lane first.
+# Both levels from a clean checkout to GDS, the installed sign-off on each, lane first, then the
+# project's own checks on the routed databases.
 SIGNOFF_DIR := $(PROJECT_DIR)/build/signoff
 .PHONY: signoff signoff-lane signoff-top
 signoff: signoff-lane signoff-top
+	$(MAKE) checks CHECKS_LANE_ODB=$(BUILD_DIR)/bf_lane/final.odb CHECKS_TOP_ODB=$(BUILD_DIR)/pinedale_bf/final.odb \
+	  GRAY_SPEF=$(BUILD_DIR)/bf_lane/final.spef
 signoff-lane: lane
 	signoff run signoff/bf_lane.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)/bf_lane
 signoff-top: top signoff-lane

@@ -9,38 +9,34 @@ Clocks and modes
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Mode
+     - Clock
      - Port
-     - Lane modes
-     - Top modes
      - Period (ps)
      - Setup uncertainty (ps)
      - Hold uncertainty (ps)
-   * - ``core_clk``
+   * - func
      - ``core_clk``
-     - func
-     - func, shift
+     - ``core_clk``
      - 1000
      - 30
      - 8
-   * - ``rx_clk`` (``rx_clk0`` to ``rx_clk3`` at the top)
+   * - func
+     - ``rx_clk`` (``rx_clk0`` to ``rx_clk3`` at the top)
      - same name
-     - func
-     - func, shift
      - 2424
      - 70
      - 8
-   * - ``scan_clk``
+   * - shift
      - ``scan_clk``
-     - shift
-     - func, shift
+     - ``scan_clk``
      - 10000
      - 70
      - 8
 
-In func, ``test_mode`` and ``scan_en`` are held at 0 by case analysis, so every root mux (``bf_clock_mux``) passes its functional clock and every scan flop loads D. In shift both are held at 1, so every root passes ``scan_clk`` and every flop loads SI.
+In func, ``test_mode`` and ``scan_en`` are held at 0 by case analysis, so every root mux (``bf_clock_mux``) passes its functional clock and every scan flop loads D. In shift both are held at 1, so every root passes ``scan_clk`` and every flop loads SI. The clocks of the other mode are not created.
 
-The lane creates only the clocks of the mode, and its root muxes remove the others by case analysis. At the top the lanes are Liberty models with three clock pins and no muxes of their own, so a clock left out of a mode would leave those pins unclocked. The top therefore creates all six clocks in both modes and puts ``scan_clk`` and the functional clocks in logically exclusive groups, because ``test_mode`` selects one side of every root mux, in the partitions and at ``u_core_mux``.
+At the top the partitions are Liberty models with three clock pins and no root mux of their own, so a clock port of the other mode would leave those pins as clock pins with no clock. The top therefore also holds the other mode's clock ports at 0 by case analysis: ``scan_clk`` in func, ``core_clk`` and ``rx_clk0`` to ``rx_clk3`` in shift. This is the tester's setting in each mode. Creating every clock in both modes with exclusive groups was tried first, and sign-off counted the partition pins' paths between the groups as crossings with no bound, since it sees no mux between them.
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 10 fF. Port budgets that count from the core clock use ``at_mean_arrival core_clk`` from the sign-off library, which gives ``-clock core_clk`` before the clock tree and adds a reference pin at the register nearest the mean arrival once the tree is built. It is called after the clocks, case analysis and loads are set.
 
@@ -142,8 +138,8 @@ Synthesis merges the top Gray bit with the top bit of the binary count (``wr_gra
 
 Test ports in func and functional ports in shift carry delays that model the tester. Sign-off wants a delay on every port in every mode, so none is left out.
 
-* In func, ``scan_in`` and ``scan_out`` (and ``scan_clk`` at the lane, where it is no clock in func) get a token budget of 100 ps (maximum) and 0 ps (minimum) against the clock of the chain they belong to: ``rx_clk`` for the rx chain, ``core_clk`` for the others. ``scan_en`` is 0, so nothing is captured from ``scan_in`` and ``scan_out`` is not observed. The lane counts them from the clock at its pin. The top counts its ``core_clk`` chains from the mean arrival, because its registers are 400 to 500 ps down the tree and the last flop of chain 9 lies across the die from ``scan_out[9]``.
-* In shift, the functional inputs change 5000 ps after the scan clock edge (the lane's functional clocks among them, since the lane does not create them in shift). The functional outputs get the token 100 ps.
+* In func, ``scan_in``, ``scan_clk`` and ``scan_out`` get a token budget of 100 ps (maximum) and 0 ps (minimum) against the clock of the chain they belong to: ``rx_clk`` for the rx chain, ``core_clk`` for the others. ``scan_en`` is 0, so nothing is captured from ``scan_in`` and ``scan_out`` is not observed. The lane counts them from the clock at its pin. The top counts its ``core_clk`` chains from the mean arrival, because its registers are 400 to 500 ps down the tree and the last flop of chain 9 lies across the die from ``scan_out[9]``.
+* In shift, the functional inputs, the functional clocks among them, change 5000 ps after the scan clock edge. The functional outputs get the token 100 ps.
 * ``rst_n`` counts from its clock at the pin, not from the mean arrival. ``set_max_delay -ignore_clock_latency`` does not take a reference register's tree latency out of the bound, and the top's synchronizer sits about 700 ps down the scan tree in shift.
 
 The delays of every port and mode, as sign-off should hold them, are below. The top's entries for the lanes, the beam output and the scan ports in shift are the specification's limits. The others follow from the partition budgets above and the tester model, and belong in the sign-off configuration of each level.
@@ -207,4 +203,4 @@ Known gaps
 
 * In shift, OpenSTA stops the clock at a clock gate whose SE is held at 1, so the registers behind ``bf_clock_gate`` show as unconstrained in the flow's own ``check_setup``. Sign-off times them. CI runs ``check_setup`` in func only and reads the shift constraints for unmatched queries.
 * The lane views used at the top are written from the routed and extracted partition, one OpenROAD session per corner (SS, FF and TT), because with several corners loaded every view takes the slow clock-to-output. They are written from a copy of ``flow/sdc/bf_lane.sdc`` without ``set_driving_cell``, which ``write_timing_model`` would otherwise count into every arc, and the clock tree path arcs are kept, so the top balances its tree to them.
-* One lane model serves both of the top's modes. The copy of the SDC also drops the case analysis on ``test_mode`` and ``scan_en`` and creates ``scan_clk`` beside ``core_clk`` and ``rx_clk``, so the model has setup, hold and clock tree arcs against all three clock pins. The top's exclusive groups pick the arcs of each mode from the same file.
+* One lane model serves both of the top's modes. The copy of the SDC also drops the case analysis on ``test_mode`` and ``scan_en`` and creates ``scan_clk`` beside ``core_clk`` and ``rx_clk``, so the model has setup, hold and clock tree arcs against all three clock pins. The top's case analysis on the clock ports of the other mode picks each mode's arcs from the same file.

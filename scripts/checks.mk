@@ -8,7 +8,15 @@ GRAY_ODB ?= $(CHECKS_LANE_ODB)
 GRAY_SPEF ?=
 CHECKS_SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff
 
-.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-gray check-gray-bad check-targets check-targets-bad
+.PHONY: checks check-scan check-scan-bad check-xprop check-xprop-bad check-gray check-gray-bad check-targets check-targets-bad
+
+# Every check, then each on its bad input. All run before the verdict.
+CHECKS := check-scan check-xprop check-gray check-targets check-flat
+checks:
+	status=0; \
+	for check in $(CHECKS) $(addsuffix -bad,$(CHECKS)); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; exit $$status
 
 # SCAN SHIFT
 # The top reads the lane as a black box, so the lane's netlist is linked in. Both levels run
@@ -83,3 +91,13 @@ check-flat:
 	  sta -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$$mode.$$corner.log 2>&1 || status=1; \
 	  tail -n 8 $(CHECKS_DIR)/flat/$$mode.$$corner.log; \
 	done; done; exit $$status
+
+# The bad case slows the clock into one partition, and the clock line must fail.
+.PHONY: check-flat-bad
+check-flat-bad:
+	mkdir -p $(CHECKS_DIR)/flat_bad
+	! SIGNOFF_MODE=func FLAT_CORNER=SS FLAT_LANE_DIR=$(FLAT_LANE_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) \
+	  FLAT_CASE=tests/cases/flat_bad_skew.tcl FLAT_REPORT=$(CHECKS_DIR)/flat_bad/func.SS.txt \
+	  PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  sta -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_bad/func.SS.log 2>&1
+	grep -E "^clock core_clk .* FAIL$$" $(CHECKS_DIR)/flat_bad/func.SS.log

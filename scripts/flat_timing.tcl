@@ -44,10 +44,23 @@ set_propagated_clock [all_clocks]
 
 # Crossings between the lane clocks and the core clock are bounded and judged at the lane level,
 # where its own SDC names them. Here only paths within one clock are timed across the hierarchy.
-if {$mode eq "func"} {
-  for {set lane 0} {$lane < 4} {incr lane} {
-    set_clock_groups -asynchronous -group [get_clocks rx_clk$lane] -group [get_clocks core_clk]
-  }
+for {set lane 0} {$lane < 4} {incr lane} {
+  set_clock_groups -asynchronous -group [get_clocks rx_clk$lane] -group [get_clocks core_clk]
+}
+
+# The top's reset bound on the partitions' rst_n pins names hierarchical pins, which a flat read
+# ignores, so the bound and the hold exception go on the lanes' synchronizer first stages, as the
+# lane's own SDC has them.
+set lane_reset_stages [get_pins {u_lane*/u_core_rst_sync/stage1*/D u_lane*/u_rx_rst_sync/stage1*/D}]
+if {[llength $lane_reset_stages] != 8} {
+  error "flat_timing: [llength $lane_reset_stages] lane reset synchronizer stages, not 8"
+}
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n] -to $lane_reset_stages
+set_false_path -hold -from [get_ports rst_n] -to $lane_reset_stages
+
+# A bad case for the check's own test
+if {[info exists ::env(FLAT_CASE)]} {
+  source [need $::env(FLAT_CASE)]
 }
 
 # CLOCK INSERTION AND SKEW

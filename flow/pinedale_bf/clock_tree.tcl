@@ -106,7 +106,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets -apply_ndr none
 
-# Each SRAM takes the register tree's leaf net whose driver is nearest its clock pin.
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds the
+# register tree's nearest leaf buffer, so it is clocked with that leaf's registers. Hung on the
+# leaf net itself, its pin slowed that leaf's clock edge past the 60 ps limit at TT.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
@@ -118,9 +120,10 @@ foreach inst [$block getInsts] {
     }
   }
   if {$registers} {
-    lappend leaves [list $inst $output]
+    lappend leaves $inst
   }
 }
+set index 0
 foreach iterm $srams {
   set inst [$iterm getInst]
   set box [$inst getBBox]
@@ -129,15 +132,20 @@ foreach iterm $srams {
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign [[lindex $leaf 0] getLocation] x y
+    lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best [lindex $leaf 1]
+      set best $leaf
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "Clock: [$inst getName] on [$best getName], %.1f um from its driver" [ord::dbu_to_microns $best_distance]]
+  set feed [[$best findITerm A] getNet]
+  set sram_net [clock_buffer clock_sram$index $clock_root_buffer \
+    [expr {[ord::dbu_to_microns $pin_x] - 3.0}] [ord::dbu_to_microns $pin_y] $feed]
+  $iterm connect $sram_net
+  puts [format "Clock: [$inst getName] beside [$best getName]'s feed, %.1f um from that leaf" \
+    [ord::dbu_to_microns $best_distance]]
+  incr index
 }
 
 # TRUNKS

@@ -164,5 +164,16 @@ foreach lane $lanes {
   $lane setPlacementStatus FIRM
 }
 cut_rows -halo_width_x $lane_halo -halo_width_y $lane_halo -row_min_width $row_min_width
+
+# The M5 straps stop short of the partitions' halo, so the first row above the partitions has no
+# via to its VDD rail, and the first IR run read 5.5% of drop there. That row is taken out.
+set lane_top [[[lindex $lanes 0] getBBox] yMax]
+set first_row_top [expr {$lane_top + [ord::microns_to_dbu [expr {$lane_halo + $row_height}]]}]
+foreach row [$block getRows] {
+  set row_bottom [[$row getBBox] yMin]
+  if {$row_bottom > $lane_top && $row_bottom < $first_row_top} {
+    odb::dbRow_destroy $row
+  }
+}
 set row_halo_x 0
 set row_halo_y 0

@@ -24,6 +24,8 @@ global_route -start_incremental
 set changed [dict create]
 
 # REPAIR
+# Slew and capacitance first, on the extracted wires, then setup and hold.
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -14,32 +14,35 @@ set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 # CLOCKS
-# Every clock exists in both modes, so every partition clock pin is clocked in each. test_mode
-# selects one side of every root mux, here and inside the partitions, so the scan clock never
-# clocks a register together with a functional clock.
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-for {set lane 0} {$lane < 4} {incr lane} {
-  create_clock -name rx_clk$lane -period 2424 [get_ports rx_clk$lane]
-}
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_uncertainty -setup 30 [get_clocks core_clk]
-set_clock_uncertainty -setup 70 [get_clocks {rx_clk* scan_clk}]
-set_clock_uncertainty -hold 8 [all_clocks]
-
-# The root muxes select by test_mode, so the two sides are logically exclusive.
-set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk rx_clk*}]
-
 if {$mode eq "func"} {
+  create_clock -name core_clk -period 1000 [get_ports core_clk]
+  for {set lane 0} {$lane < 4} {incr lane} {
+    create_clock -name rx_clk$lane -period 2424 [get_ports rx_clk$lane]
+  }
+  set_clock_uncertainty -setup 30 [get_clocks core_clk]
+  set_clock_uncertainty -setup 70 [get_clocks rx_clk*]
+
   # Functional clocks at every root mux, scan flops on D
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
+
+  # The tester holds scan_clk low in func. The partitions' models have no root mux to stop it,
+  # so it is held here, or their scan_clk pins would be clock pins with no clock.
+  set_case_analysis 0 [get_ports scan_clk]
 } elseif {$mode eq "shift"} {
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  set_clock_uncertainty -setup 70 [get_clocks scan_clk]
+
   # Scan clock at every root mux, scan flops on SI
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
+
+  # The tester holds the functional clocks low in shift, for the same reason.
+  set_case_analysis 0 [get_ports {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
 } else {
   error "pinedale_bf.sdc: unknown mode $mode"
 }
+set_clock_uncertainty -hold 8 [all_clocks]
 
 # DERATES
 # On-chip variation of 5%, early and late, on cells and nets
@@ -89,9 +92,9 @@ if {$mode eq "func"} {
   # TEST PORTS
   # scan_en holds every flop on D, so scan_in loads nothing and scan_out is not observed. Each
   # scan port gets a token 100 ps in the domain of its chain (2k lane k rx, 2k+1 lane k core,
-  # 8 and 9 top). The core chains count from the mean arrival,
-  # because the top's registers sit about 500 ps down the tree and the last flop of chain 9 is
-  # across the die from its pin.
+  # 8 and 9 top). scan_clk is held, and gets the same token. The core chains count from the
+  # mean arrival, because the top's registers sit about 400 ps down the tree and the last flop of
+  # chain 9 is across the die from its pin.
   for {set lane 0} {$lane < 4} {incr lane} {
     set rx_in [get_ports "scan_in\[[expr {2 * $lane}]\]"]
     set rx_out [get_ports "scan_out\[[expr {2 * $lane}]\]"]
@@ -106,8 +109,8 @@ if {$mode eq "func"} {
     set_output_delay {*}$core_clock -max 100 $core_out
     set_output_delay {*}$core_clock -min 0 $core_out
   }
-  set_input_delay {*}$core_clock -max 100 [get_ports {scan_in[8] scan_in[9]}]
-  set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[8] scan_in[9]}]
+  set_input_delay {*}$core_clock -max 100 [get_ports {scan_in[8] scan_in[9] scan_clk}]
+  set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[8] scan_in[9] scan_clk}]
   set_output_delay {*}$core_clock -max 100 [get_ports {scan_out[8] scan_out[9]}]
   set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[8] scan_out[9]}]
 }
@@ -132,8 +135,8 @@ if {$mode eq "shift"} {
 
   # FUNCTIONAL PORTS
   # The tester changes functional inputs half a period after the scan clock edge and observes
-  # only scan_out.
-  set held_inputs [get_ports {rx_valid* rx_header* rx_data*}]
+  # only scan_out. The functional clocks are held, and get the same delay.
+  set held_inputs [get_ports {core_clk rx_clk* rx_valid* rx_header* rx_data*}]
   set_input_delay {*}$scan_clock 5000 $held_inputs
   set_output_delay {*}$scan_clock -max 100 $beam_outputs
   set_output_delay {*}$scan_clock -min 0 $beam_outputs
