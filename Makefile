@@ -25,7 +25,7 @@ stamp = $(patsubst %,$(STAMP_DIR)/%.sha256,$(patsubst $(PROJECT_DIR)/%,%,$(1)))
 
 # The bare .SECONDARY below would let a missing stamp count as intermediate, and then its stage
 # runs again. Naming every stamp here prevents that.
-.NOTINTERMEDIATE: $(call stamp,$(RTL_FILES) $(wildcard flow/*/* scripts/*))
+.NOTINTERMEDIATE: $(call stamp,$(RTL_FILES) $(wildcard flow/*/* scripts/*) $(LANE_VIEWS))
 
 # The hash is checked on every call, under -n and -q as well, so that they judge the stages on content.
 .PHONY: FORCE
@@ -74,8 +74,10 @@ $(BUILD_DIR)/%/1_synth.v: $(call stamp,flow/%/config.mk $(RTL_FILES))
 	cp $(ORFS_WORK)/reports/asap7/$*/base/synth_stat.txt $(dir $@)1_synth_stat.txt
 
 # The top reads the lane as a black box, so a new lane view needs a new floorplan, not a new netlist.
+# The views count by content too, so a lane rebuilt to the same layout leaves the top as it is.
 $(BUILD_DIR)/pinedale_bf/1_synth.v: | $(BUILD_DIR)/bf_lane/views/bf_lane.lef $(BUILD_DIR)/bf_lane/views/bf_lane_slow.lib
-$(BUILD_DIR)/pinedale_bf/2_floorplan.odb: $(BUILD_DIR)/bf_lane/views/bf_lane.lef $(BUILD_DIR)/bf_lane/views/bf_lane_slow.lib
+$(call stamp,$(LANE_VIEWS)): $(LANE_VIEWS)
+$(BUILD_DIR)/pinedale_bf/2_floorplan.odb: $(call stamp,$(LANE_VIEWS))
 
 # OPENROAD STAGES
 # Each stage reads the previous stage's database and writes its own, with a log beside it.
@@ -141,6 +143,9 @@ $(BUILD_DIR)/%/9_eco_func.spef: $(BUILD_DIR)/%/9_eco_func.odb $(call stamp,flow/
 
 $(BUILD_DIR)/%/9_eco.odb: $(BUILD_DIR)/%/9_eco_func.spef $(call stamp,flow/scripts/eco.tcl) $(STAGE_COMMON)
 	export SIGNOFF_MODE=shift ECO_INPUT=9_eco_func ECO_OUTPUT=9_eco && $(call openroad_stage,9_eco_shift,eco)
+
+# The top's own ECO steps
+$(BUILD_DIR)/pinedale_bf/9_eco_func.odb $(BUILD_DIR)/pinedale_bf/9_eco.odb: $(call stamp,flow/pinedale_bf/eco.tcl)
 
 $(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/final.def $(BUILD_DIR)/%/final.spef &: $(BUILD_DIR)/%/9_eco.odb \
 	$(call stamp,flow/scripts/final.tcl) $(STAGE_COMMON)

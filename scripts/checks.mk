@@ -54,12 +54,13 @@ check-gray:
 	  $(CHECKS_OPENROAD) -log $(CHECKS_DIR)/gray/gray.log scripts/gray_report.tcl
 
 # A copy of the database with bit 0 of the read pointer pulled across the die. It must fail on
-# its figures, not on an error.
+# its figures, not on an error. It is made from the placed lane, whose wires are estimated, since
+# a routed SPEF would not follow the move.
 check-gray-bad:
 	mkdir -p $(CHECKS_DIR)/gray_bad
-	GRAY_SOURCE=$(GRAY_ODB) GRAY_BAD=$(CHECKS_DIR)/gray_bad/moved.odb \
+	GRAY_SOURCE=$(BUILD_DIR)/bf_lane/6_placed.odb GRAY_BAD=$(CHECKS_DIR)/gray_bad/moved.odb \
 	  $(CHECKS_OPENROAD) -log $(CHECKS_DIR)/gray_bad/move.log tests/cases/gray_bad_move.tcl
-	if FLOW_HOME=$(FLOW_HOME) GRAY_DATABASE=$(CHECKS_DIR)/gray_bad/moved.odb GRAY_REPORT=$(CHECKS_DIR)/gray_bad/gray_report.txt \
+	if FLOW_HOME=$(FLOW_HOME) GRAY_DATABASE=$(CHECKS_DIR)/gray_bad/moved.odb GRAY_SPEF= GRAY_REPORT=$(CHECKS_DIR)/gray_bad/gray_report.txt \
 	  $(CHECKS_OPENROAD) -log $(CHECKS_DIR)/gray_bad/gray.log scripts/gray_report.tcl; then \
 	  echo "FAIL the bad database passed"; exit 1; fi
 	grep -E "^FAIL (slow|fast) u_eb read" $(CHECKS_DIR)/gray_bad/gray_report.txt

@@ -39,6 +39,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # CONSTRAINTS
+# The tree is built, so the SDC's port budgets count from the mean arrival at the registers, as
+# in the flow and at sign-off, and not from the ideal clock edge.
+set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/sdc/pinedale_bf.sdc
 set_propagated_clock [all_clocks]
 

@@ -20,19 +20,29 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 set changed [dict create]
 
+# LEVEL ADDITIONS
+# A level's own ECO steps, which may also set a margin for the slew repair.
+set eco_slew_margin 0
+if {[file exists $project/flow/$level/eco.tcl]} {
+  source $project/flow/$level/eco.tcl
+}
+
 # REPAIR
 # Slew and capacitance first, on the extracted wires, then setup and hold.
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # LEGALIZATION
 # Only new and resized cells move; the rest are locked around the placer.
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -73,7 +83,6 @@ dict for {name net} $changed {
 }
 global_route -end_incremental -congestion_report_file $build/${output}_congestion.rpt
 if {[dict size $changed]} {
-  set_routing_layers -signal $signal_layers -clock $clock_layers
   detailed_route -output_drc $build/${output}_drc.rpt -verbose 1
 }
 
