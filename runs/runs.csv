@@ -12,3 +12,6 @@ r08a,lane routed,bf_lane,sign-off FAIL (electrical slack crossings sdc record),1
 r08b,lane with scan_en tree and shift hold margin,bf_lane,sign-off PASS,121.7,0.0,9.3,0,0,3211.8,22748
 r09,top routed on the routed lane's views,pinedale_bf,sign-off FAIL (slack electrical clocks constrained sdc power ir),40.9,0.0,-7.3,0,0,3565.3,26963
 r10,flat timing of both routed levels,pinedale_bf with four bf_lane,routed (flat sta),-401.6,,-589.4,,,,
+r11,lane at 58% with LVT clock buffers,bf_lane,sign-off PASS,153.8,0.0,8.3,0,0,3191.1,22451
+r12,top on propagated clock estimates with a scan H,pinedale_bf,sign-off FAIL (crossings ir electrical clocks),83.4,0.0,9.0,0,0,3595.0,27358
+r13,top with per-mode clocks held by case analysis,pinedale_bf,sign-off FAIL (ir pending row; open clocks electrical),90.1,0.0,16.3,0,0,3622.0,27720

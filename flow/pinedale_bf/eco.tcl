@@ -53,12 +53,12 @@ foreach net [$block getNets] {
   $inst setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $feed
-  set output [odb::dbNet_create $block [$net getName]_split]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
+  set split_net [odb::dbNet_create $block [$net getName]_split]
+  $split_net setSigType CLOCK
+  [$inst findITerm Y] connect $split_net
   foreach sink $far {
     [lindex $sink 2] disconnect
-    [lindex $sink 2] connect $output
+    [lindex $sink 2] connect $split_net
   }
   dict set changed [$net getName] $net
   dict set changed [$feed getName] $feed

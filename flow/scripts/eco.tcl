@@ -3,12 +3,12 @@ source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 # ECO ON THE ROUTED DATABASE
 # Timing from the parasitics extracted off the routed stage, repair in the mode that SIGNOFF_MODE
 # names, and routing for only the nets whose pins changed.
-set input $::env(ECO_INPUT)
-set output $::env(ECO_OUTPUT)
-load_stage $input.odb {slow fast}
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+load_stage $eco_input.odb {slow fast}
 set_dont_use $dont_use
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/$input.spef
+  read_spef -corner $corner $build/$eco_input.spef
 }
 read_tree_constraints
 report_worst_slack -max -digits 1
@@ -81,9 +81,9 @@ dict for {name net} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $build/${output}_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/${eco_output}_congestion.rpt
 if {[dict size $changed]} {
-  detailed_route -output_drc $build/${output}_drc.rpt -verbose 1
+  detailed_route -output_drc $build/${eco_output}_drc.rpt -verbose 1
 }
 
-save_stage $output.odb
+save_stage $eco_output.odb
