@@ -49,11 +49,16 @@ foreach net [$block getNets] {
 
   set leaf [$driver getInst]
   set feed [[$leaf findITerm A] getNet]
-  set inst [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_split]
+  # A leaf split in the func ECO can be split again in shift, so the names take a number.
+  set suffix 0
+  while {[$block findInst [$leaf getName]_split$suffix] ne "NULL" || [$block findNet [$net getName]_split$suffix] ne "NULL"} {
+    incr suffix
+  }
+  set inst [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_split$suffix]
   $inst setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $feed
-  set split_net [odb::dbNet_create $block [$net getName]_split]
+  set split_net [odb::dbNet_create $block [$net getName]_split$suffix]
   $split_net setSigType CLOCK
   [$inst findITerm Y] connect $split_net
   foreach sink $far {
