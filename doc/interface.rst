@@ -80,6 +80,8 @@ Top ports
      - ``scan_clk``
      - chains: 2k lane k rx, 2k+1 lane k core, 8 and 9 top
 
+In functional mode (``test_mode`` low) ``scan_clk`` must be held low. In scan mode ``core_clk`` and ``rx_clk0`` to ``rx_clk3`` must be held low. The timing of each mode assumes it.
+
 Lane inputs are valid at most 1.10 ns after ``rx_clk{k}`` rises at the pin and held at least 0.30 ns. The beam output has 500 ps of output delay against the mean core clock arrival. Every port is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 10 fF.
 
 Partition ports (``bf_lane``)

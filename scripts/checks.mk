@@ -93,7 +93,7 @@ check-flat:
 	  tail -n 8 $(CHECKS_DIR)/flat/$$mode.$$corner.log; \
 	done; done; exit $$status
 
-# The bad case slows the clock into one partition, and the clock line must fail.
+# The bad case slows the H's leaf buffer ahead of one partition, and the clock line must fail.
 .PHONY: check-flat-bad
 check-flat-bad:
 	mkdir -p $(CHECKS_DIR)/flat_bad

@@ -1,3 +1,4 @@
-# A slow wire into lane 0's core clock pin: 150 ps on the leaf net of the H, which puts that
+# A slow leaf buffer in the H ahead of lane 0's core clock pin: 150 ps more, which puts that
 # partition's registers outside the domain's 100 ps of skew.
-set_annotated_delay -net -rise -fall 150 -from [get_pins clock_h_lane0/Y] -to [get_pins u_lane0/core_clk]
+set_assigned_delay -cell -rise -from [get_pins clock_h_lane0/A] -to [get_pins clock_h_lane0/Y] 150
+set_assigned_delay -cell -fall -from [get_pins clock_h_lane0/A] -to [get_pins clock_h_lane0/Y] 150

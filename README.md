@@ -8,42 +8,44 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is not signed off. The lane partition gives SIGNOFF PASS. The top is routed and streamed, and its whole sign-off run leaves the misses listed in `signoff/pending`.
+Both levels give SIGNOFF PASS: `bf_lane` (runs/r11) and `pinedale_bf` on its four placed partitions and three SRAMs (runs/r14). One of the project's own checks still misses: flat timing reads -0.1 ps of hold in shift at FF on a path from a partition into the top, which `signoff/pending` lists. The RTL is frozen at `BEAMS` = 2, with `rtl/` as at commit ed54441 (doc/specification.rst, "RTL freeze").
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written; the RTL follows them |
-| RTL, both levels, `BEAMS` = 2 | complete, not frozen |
-| Reference model and bench (12 runs) | pass at both levels; mutants 27/30 and 16/20 (top), 29/30 and 16/20 (lane) |
-| `bf_lane` to GDS, views for the top | done; `signoff run signoff/bf_lane.toml`: SIGNOFF PASS |
-| `pinedale_bf` placed on the designed floorplan | done; WNS +69.0 ps at placement (run r07) |
-| `pinedale_bf` clock trunk, routing, GDS, whole sign-off | routed with no router violations and streamed; open: hold at FF and in shift behind the partitions' outputs, a slew at the core clock mux, one port at 53.4 ps of skew against 50, a lane view per mode, the workload's rx period, and IR not yet run (`signoff/pending`) |
-| Own checks: scan shift, four-state reset, Gray buses, targets | written, each seen failing on a bad input; the scan shift passed on the lane's stitched netlist, the four-state and Gray checks on the placed design; the summed IR drop waits for the top's IR run |
-| Flat timing and clock insertion across both levels | `make check-flat` run (runs/r10_flat_timing.rst): fails, mostly on the top's late register tree |
-| Partition outline at 58% utilization | open: the routed lane is at 54.8%; a core of about 5,580 um2 gives 58% |
-| Cell count | 22,748 placed cells a lane and 26,963 of the top's own after routing, 117,955 in all against the planned 109,000 (two beams; one beam would give about 70,000) |
+| RTL, both levels, `BEAMS` = 2 | frozen at ed54441; CI runs coverage from the freeze on |
+| Reference model and bench (12 runs) | pass at both levels; mutants 27/30 and 17/20 (top), 29/30 and 17/20 (lane); lines 100%, branches 99.7% (top) and 98.2% (lane) |
+| `bf_lane` to GDS, views for the top | done at 58% utilization; `signoff run signoff/bf_lane.toml`: SIGNOFF PASS (runs/r11) |
+| `pinedale_bf` clock trunks, routing, ECO, GDS, whole sign-off | done; ECO on the routed database in both modes; `signoff run signoff/pinedale_bf.toml`: SIGNOFF PASS (runs/r14) |
+| Own checks: scan shift, four-state reset, Gray buses, targets, flat timing | each seen failing on its bad input; on the routed databases of r11 and r14 the scan shift (every chain of both levels), four-state reset, Gray buses and targets pass, and flat timing passes in func at SS and FF and in shift at SS, and misses hold in shift at FF by 0.1 ps (`signoff/pending`) |
+| Cell count | 22,451 placed cells a lane and 28,176 of the top's own, 117,980 in all against the planned 109,000 (two beams; one beam would give about 70,000) |
 
 ## Targets and results
 
-Figures for `bf_lane` come from `signoff run signoff/bf_lane.toml` at commit 0b7dad3, and those for `pinedale_bf` from its whole sign-off run on the flow of commit 7b0c0b0, before that commit added the test-port budgets to `signoff/pinedale_bf.toml` (both recorded in `runs/signoff.csv`; the runs are described in runs/r08_lane_routed.rst and runs/r09_top_routed.rst). Slacks are at SS 0.63 V 100 C with 5% OCV and extracted parasitics, hold also at FF. The top is timed with the lane's Liberty views, so its slacks leave out paths inside the partitions; flat timing across both levels is in runs/r10_flat_timing.rst.
+Figures come from the whole sign-off runs of both levels on the flow of commit 74fd267 (`bf_lane` as in runs/r11, `pinedale_bf` in runs/r14), recorded in `runs/signoff.csv`, and from `make check-flat` and `make check-targets` on the same runs. Slacks are at SS 0.63 V 100 C with 5% OCV and extracted parasitics, hold also at FF, in both modes. The top is timed with the lane's Liberty views, so its slacks leave out paths inside the partitions; flat timing across both levels comes from `make check-flat` on the same two runs.
 
 | Target | Limit | `bf_lane` | `pinedale_bf` |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | FAIL (misses in `signoff/pending`) |
-| Setup slack, func | 0 or more | +121.7 ps | +40.9 ps |
-| Setup slack, shift | 0 or more | +349.2 ps | -100 ps (`rst_n` budget) |
-| Hold slack, func, FF | 0 or more | +9.3 ps | -7.3 ps |
-| Hold slack, shift | 0 or more | +9.3 ps | -202 ps |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS |
+| Setup slack, func | 0 or more | +153.8 ps | +92.6 ps |
+| Setup slack, shift | 0 or more | +410.9 ps | +682.5 ps |
+| Hold slack, func, FF | 0 or more | +8.3 ps | +20.6 ps |
+| Hold slack, shift, FF | 0 or more | +8.3 ps | +19.4 ps |
+| Flat timing, both levels (setup, hold) | 0 or more | | func SS +92.6, +34.6 ps; func FF +312.5, +8.3 ps; shift SS +535.9, +22.2 ps; shift FF +623.6, -0.1 ps (miss, `signoff/pending`) |
 | Throughput | at least 12,780 input samples per 1,000 cycles | 12,800 (bench) | 12,800 (bench) |
 | Release latency | at most 24 cycles | 20 (bench) | 20 (bench) |
-| rx_clk insertion, skew | 350 ps, 80 ps | 256 ps, 72 ps (SS, lane alone) | 257 ps, 41 ps flat at SS |
-| core_clk insertion, skew | 590 ps, 100 ps (whole domain) | 318 ps, 75 ps inside the lane (SS) | 624 ps and 104 ps flat over the whole domain at SS (over both) |
-| Partition utilization | 58% | 54.8% after routing | |
+| rx_clk insertion, skew | 350 ps, 80 ps | | 217.9 ps, 16.9 ps flat at SS |
+| core_clk insertion, skew (whole domain, flat) | 590 ps, 100 ps | | 502.9 ps, 75.7 ps flat at SS (313.8 ps, 63.6 ps at FF) |
+| Partition utilization | 58% | 57.8% after routing (die 93.744 x 62.910 um, 5,897 um2) | |
 | Channels between partitions | at most 12 um | | 10.37 um |
 | SLVT cells | at most 32% | 0% | 0% |
-| Static IR drop | 1% lane, 2% top, 3% summed | 0.20% | not run (workload's rx period) |
+| Static IR drop | 1% lane, 2% top, 3% summed | 0.24% | 1.65%; summed with the lane's 0.24%: 1.89% |
 | DRC, LVS | no error | 0 DRC, LVS pass | 0 DRC, LVS pass |
-| Placed cells | 23,000 lane, 17,000 top, 109,000 in all | 22,748 | 26,963 own; 117,955 in all |
+| Placed cells | 23,000 lane, 17,000 top, 109,000 in all | 22,451 | 28,176 own; 117,980 in all |
+
+## Flow
+
+Each level runs through its own OpenROAD stages in `flow/scripts`: floorplan, power grid, scan flop swap, global placement, chain stitching by location, detailed placement, clock trees, repair, global and detailed route, an ECO stage on the routed database with its extracted parasitics (func, then shift), fill, extraction and GDS. The lane then writes one timing view per corner for the top. At the top, `flow/pinedale_bf/clock_tree.tcl` builds the `core_clk` and `scan_clk` trunks and H trees to the partitions, and `flow/pinedale_bf/balance.tcl` sizes the delay chain ahead of the top's register tree in each mode. A database is saved after every stage, and a stage is redone when the content of its sources changes (hashes under `build/flow/stamps`), not their dates.
 
 ## Running it
 
@@ -51,10 +53,10 @@ The test command, which CI runs through `.ci/run`, is `make -j 2 ci`. It needs t
 
 | Target | What it does |
 |---|---|
-| `make ci` | lock, design, bench and mutants at both levels; model tests and case files; the lane through global placement with the constraint, macro and supply checks and the floorplan check with its failing case; the lane views and `signoff run --early` on both levels |
+| `make ci` | lock, design, bench, mutants and coverage at both levels; model tests and case files; the lane through global placement with the constraint, macro and supply checks and the floorplan check with its failing case; the lane views and `signoff run --early` on both levels |
 | `make lane`, `make top` | each level through its flow, under `build/flow` |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each |
-| `make check-scan`, `check-xprop`, `check-gray`, `check-targets` | the project's own checks; each has a `-bad` target that runs it on a bad input and expects it to fail |
+| `make signoff` | both levels from a clean checkout to GDS with the ECO stage, `signoff run` on each, then `make checks` on the routed databases |
+| `make checks` | the project's own checks, `check-scan`, `check-xprop`, `check-gray`, `check-targets` and `check-flat`, then each `-bad` target, which runs it on a bad input and expects it to fail |
 | `python3 -m model.make_cases` | writes the bench's case files in `tests/cases` (`--check` compares) |
 
 `build/` holds every result and is not committed.
