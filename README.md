@@ -22,7 +22,7 @@ Both levels give SIGNOFF PASS: `bf_lane` (runs/r11) and `pinedale_bf` on its fou
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of both levels on the flow of commit 74fd267 (`bf_lane` as in runs/r11, `pinedale_bf` in runs/r14), recorded in `runs/signoff.csv`, and from `make check-flat` and `make check-targets` on the same runs. Slacks are at SS 0.63 V 100 C with 5% OCV and extracted parasitics, hold also at FF, in both modes. The top is timed with the lane's Liberty views, so its slacks leave out paths inside the partitions; flat timing across both levels comes from `make check-flat` on the same two runs.
+Figures come from the whole sign-off runs of both levels on the flow of commit 74fd267 (`bf_lane` as in runs/r11, `pinedale_bf` in runs/r14), recorded in `runs/signoff.csv`, and from `make check-flat` and `make check-targets` on the same runs. Slacks are at SS 0.63 V 100 C with 5% OCV and extracted parasitics, hold also at FF, in both modes. The top is timed with the lane's Liberty views, so its slacks leave out paths inside the partitions; flat timing across both levels comes from `make check-flat` on the same two runs. The IR drop is fed over each level's own supply pins (the top's M9 straps), as sign-off does by default, and not over a model of the chip's 40 um bump grid, so it is the block's own share only. The SRAMs have typical views only, so the paths and power that touch them are estimates.
 
 | Target | Limit | `bf_lane` | `pinedale_bf` |
 |---|---|---|---|
