@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Both levels give SIGNOFF PASS: `bf_lane` (runs/r11) and `pinedale_bf` on its four placed partitions and three SRAMs (runs/r14). One of the project's own checks still misses: flat timing reads -0.1 ps of hold in shift at FF on a path from a partition into the top, which `signoff/pending` lists. The RTL is frozen at `BEAMS` = 2, with `rtl/` as at commit ed54441 (doc/specification.rst, "RTL freeze").
+Both levels give SIGNOFF PASS: `bf_lane` (runs/r11) and `pinedale_bf` on its four placed partitions and three SRAMs (runs/r14). One of the project's own checks still misses: flat timing reads -0.1 ps of hold in shift at FF on a path from a partition into the top, which `signoff/pending` lists, so the design is not yet signed off as a whole, and `make signoff` has not yet been run in one piece from a clean checkout. The RTL is frozen at `BEAMS` = 2, with `rtl/` as at commit ed54441 (doc/specification.rst, "RTL freeze").
 
 | Item | State |
 |---|---|
