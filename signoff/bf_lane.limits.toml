@@ -30,3 +30,10 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.070]
+
+# OUTLINE (RTL freeze)
+# 58% utilization on the routed partition gives a die of 93.744 x 62.910 um; chip integration
+# plans its four slots on that outline.
+[[goal]]
+figure = "die_area_um2"
+max = 5900
