@@ -88,6 +88,9 @@ openroad_stage = cd $(BUILD_DIR)/$* && PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BU
 
 STAGE_COMMON := $(call stamp,flow/scripts/load.tcl flow/%/settings.tcl flow/sdc/%.sdc)
 
+# A stage named by its path under build/flow is the same file as its absolute target.
+build/flow/%: $(BUILD_DIR)/% ;
+
 $(BUILD_DIR)/%/2_floorplan.odb: $(BUILD_DIR)/%/1_synth.v $(call stamp,flow/scripts/floorplan.tcl flow/%/floorplan.tcl) $(STAGE_COMMON)
 	$(call openroad_stage,2_floorplan,floorplan)
 

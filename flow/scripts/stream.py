@@ -51,9 +51,13 @@ for cell in layout.each_cell():
             errors += 1
 
 # OUTPUT
+# The library and structure dates are written as zero, so that one database always streams to
+# the same bytes and a level that reads this GDS is not judged stale by a new date alone.
 output = db.Layout()
 output.dbu = layout.dbu
 output.create_cell(args.top).copy_tree(top)
-output.write(args.out)
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+output.write(args.out, save_options)
 print(f"stream: {args.out}, {len(used)} cells under {args.top}")
 sys.exit(1 if errors else 0)
