@@ -196,15 +196,18 @@ $(LANE_VIEWS) &: $(BUILD_DIR)/bf_lane/final.odb $(BUILD_DIR)/bf_lane/final.spef 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the installed sign-off on each, lane first, then the
 # project's own checks on the routed databases.
+# Under make -j 2 the lane's run overlaps the top's flow, so the two share the cores between them.
+# SIGNOFF_RECORD=--record adds each run to runs/signoff.csv.
 SIGNOFF_DIR := $(PROJECT_DIR)/build/signoff
+SIGNOFF_RECORD ?=
 .PHONY: signoff signoff-lane signoff-top
 signoff: signoff-lane signoff-top
 	$(MAKE) checks CHECKS_LANE_ODB=$(BUILD_DIR)/bf_lane/final.odb CHECKS_TOP_ODB=$(BUILD_DIR)/pinedale_bf/final.odb \
 	  GRAY_SPEF=$(BUILD_DIR)/bf_lane/final.spef
 signoff-lane: lane
-	signoff run signoff/bf_lane.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)/bf_lane
+	signoff run signoff/bf_lane.toml -j 6 $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/bf_lane
 signoff-top: top signoff-lane
-	signoff run signoff/pinedale_bf.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)/pinedale_bf
+	signoff run signoff/pinedale_bf.toml -j 14 $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/pinedale_bf
 
 # LAYOUT PICTURES
 .PHONY: pictures
