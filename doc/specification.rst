@@ -318,6 +318,303 @@ Floorplan and clocking
 
 Static IR drop is shared as 1% in each partition and 2% at the top, against 3% per rail, with 3 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeram7_128x64``.
 
+Size plan
+---------
+
+The plan gave each partition 23,000 placed cells and the top's own logic 17,000, 109,000 in all. The routed design holds 22,451 in a partition and 28,176 at the top, 117,980 in all. Cells are counted as sign-off counts them: every standard cell of the routed database, fill, well taps and decap left out (there is no decap). The partitions and the SRAMs are macros and are not cells of the top. The tables below correct the plan with the cells by kind.
+
+* Each cell is of exactly one kind. Synthesis keeps every module, so a cell of the netlist carries its instance path, and its module comes from the RTL. Flops, clock gates and clock muxes are counted apart from the logic of their modules.
+* A cell added by the flow is dated by the first stage database that holds it, and its name gives the step. Hold buffers are func or shift by their stage. In r11 and r14 each stage's count of hold buffers equals the count in its log.
+* Timing-driven global placement removed 1,156 of synthesis's buffers in the lane and 1,433 at the top, and added 450 and 1,219 of its own. Setup repair found no violation at any stage and added no cell.
+
+In r11 the partition is 2% under its plan, and its scan flops take 42% of its cell area. In r14 the top is 11,176 cells over its plan: 6,401 hold buffers, 1,692 port and repair buffers, 268 clock cells, and 2,815 cells of RTL logic and flops beyond the planned 17,000. Most of the hold buffers are for shift (4,955, of which ``cts_shift.tcl`` inserted 4,670 for 3,880 failing endpoints).
+
+.. cell-table start, written by scripts/cell_kinds.py
+
+Placed cells in the lane of runs/r11 and the top of runs/r14, on the flow of commit 74fd267, as ``make cell-table`` counts them from each level's routed database. Area is the cells' footprint in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - ``bf_lane``
+     - ``pinedale_bf`` own
+     - Block, four partitions and top
+   * - RTL logic
+     - 14,712
+     - 16,141
+     - 74,989
+   * - scan flops
+     - 3,667
+     - 3,674
+     - 18,342
+   * - clock cells
+     - 672
+     - 268
+     - 2,956
+   * - port and repair buffers
+     - 779
+     - 1,692
+     - 4,808
+   * - hold buffers
+     - 2,621
+     - 6,401
+     - 16,885
+   * - **placed cells**
+     - **22,451**
+     - **28,176**
+     - **117,980**
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL logic
+     - Level
+     - Instances
+     - Cells
+     - Area
+   * - ``bf_fd_mac``
+     - bf_lane
+     - 8
+     - 9,080
+     - 986.9
+   * - ``bf_deskew_fifo``
+     - bf_lane
+     - 1
+     - 2,176
+     - 179.5
+   * - ``bf_elastic_buffer``
+     - bf_lane
+     - 1
+     - 1,068
+     - 91.7
+   * - ``bf_weight_regs``
+     - bf_lane
+     - 1
+     - 1,019
+     - 89.7
+   * - ``bf_delay_line``
+     - bf_lane
+     - 4
+     - 512
+     - 37.3
+   * - ``bf_descrambler``
+     - bf_lane
+     - 1
+     - 309
+     - 34.3
+   * - ``bf_lane``
+     - bf_lane
+     - 1
+     - 281
+     - 14.2
+   * - ``bf_unpack``
+     - bf_lane
+     - 1
+     - 104
+     - 8.1
+   * - ``bf_block_decode``
+     - bf_lane
+     - 1
+     - 81
+     - 4.8
+   * - ``bf_block_lock``
+     - bf_lane
+     - 1
+     - 58
+     - 5.5
+   * - ``bf_sync``
+     - bf_lane
+     - 12
+     - 24
+     - 1.8
+   * - ``bf_crossbar``
+     - pinedale_bf
+     - 2
+     - 5,278
+     - 551.0
+   * - ``bf_tracker``
+     - pinedale_bf
+     - 1
+     - 2,930
+     - 299.6
+   * - ``bf_beam``
+     - pinedale_bf
+     - 2
+     - 2,028
+     - 195.0
+   * - ``bf_config_parser``
+     - pinedale_bf
+     - 1
+     - 1,662
+     - 176.3
+   * - ``bf_adder_tree``
+     - pinedale_bf
+     - 4
+     - 1,252
+     - 163.4
+   * - ``bf_align``
+     - pinedale_bf
+     - 1
+     - 1,115
+     - 105.4
+   * - ``pinedale_bf``
+     - pinedale_bf
+     - 1
+     - 928
+     - 46.8
+   * - ``bf_station_delay``
+     - pinedale_bf
+     - 2
+     - 798
+     - 73.0
+   * - ``bf_output``
+     - pinedale_bf
+     - 1
+     - 148
+     - 10.8
+   * - ``bf_sync``
+     - pinedale_bf
+     - 1
+     - 2
+     - 0.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - ``bf_lane`` cells
+     - Area
+     - ``pinedale_bf`` cells
+     - Area
+   * - RTL logic, by module above
+     - 14,712
+     - 1,453.8
+     - 16,141
+     - 1,621.5
+   * - scan flops
+     - 3,667
+     - 1,336.6
+     - 3,674
+     - 1,339.2
+   * - flops without scan
+     - 0
+     - 0.0
+     - 0
+     - 0.0
+   * - clock gates
+     - 29
+     - 7.6
+     - 0
+     - 0.0
+   * - clock muxes
+     - 6
+     - 0.5
+     - 3
+     - 0.2
+   * - clock tree buffers
+     - 400
+     - 93.3
+     - 221
+     - 51.6
+   * - clock tree dummy loads
+     - 237
+     - 17.0
+     - 9
+     - 1.9
+   * - clock trunk buffers
+     - 0
+     - 0.0
+     - 2
+     - 0.5
+   * - clock H buffers
+     - 0
+     - 0.0
+     - 14
+     - 3.3
+   * - delay chain, func (clock_delay)
+     - 0
+     - 0.0
+     - 3
+     - 0.3
+   * - delay chain, shift (scan_delay)
+     - 0
+     - 0.0
+     - 4
+     - 0.4
+   * - SRAM clock buffers
+     - 0
+     - 0.0
+     - 3
+     - 0.7
+   * - clock leaf splits, ECO
+     - 0
+     - 0.0
+     - 9
+     - 2.1
+   * - port buffers
+     - 250
+     - 18.3
+     - 352
+     - 25.8
+   * - buffers of timing-driven placement
+     - 450
+     - 38.5
+     - 1,219
+     - 102.2
+   * - electrical repair buffers
+     - 79
+     - 34.4
+     - 121
+     - 40.5
+   * - setup repair buffers
+     - 0
+     - 0.0
+     - 0
+     - 0.0
+   * - hold buffers, func
+     - 1,614
+     - 117.7
+     - 1,446
+     - 105.4
+   * - hold buffers, shift
+     - 1,007
+     - 73.4
+     - 4,955
+     - 361.2
+   * - **placed cells**
+     - **22,451**
+     - **3,191.1**
+     - **28,176**
+     - **3,656.8**
+   * - not counted: fill
+     - 84,248
+     - 2,349.6
+     - 679,802
+     - 19,694.1
+   * - not counted: well taps
+     - 790
+     - 23.0
+     - 4,311
+     - 125.7
+   * - not counted: decap
+     - 0
+     - 0.0
+     - 0
+     - 0.0
+   * - not counted: partitions
+     - 0
+     - 0.0
+     - 4
+     - 23,589.7
+   * - not counted: SRAMs
+     - 0
+     - 0.0
+     - 3
+     - 1,765.6
+
+.. cell-table end
+
 RTL freeze
 ----------
 
