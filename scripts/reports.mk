@@ -3,7 +3,7 @@
 REPORTS_DIR ?= $(PROJECT_DIR)/build/reports
 REPORTS_SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff
 
-.PHONY: cell-table cell-table-bad
+.PHONY: cell-table cell-table-bad gray-report gray-report-bad
 
 # CELLS BY KIND
 # The table in doc/specification.rst is rewritten in place. CELL_TABLE_SOURCE names the runs that
@@ -30,3 +30,30 @@ cell-table-bad:
 	  > $(REPORTS_DIR)/cells_bad/cells.log 2>&1
 	grep -E "^FAIL .*unclassified.*stray_cell" $(REPORTS_DIR)/cells_bad/cells.log
 	@echo "the bad database failed as it should"
+
+# GRAY BUSES ON THE PLACED PARTITIONS
+# Flat reads of the top with its four partitions, from each level's sign-off outputs, in func at
+# SS and FF. Each corner has a session of its own, one after the other, so that one flat read is
+# in memory at a time. Both corners run before the verdict.
+GRAY_LANE_DIR ?= $(REPORTS_SIGNOFF_DIR)/bf_lane
+GRAY_TOP_DIR ?= $(REPORTS_SIGNOFF_DIR)/pinedale_bf
+gray_top = PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) GRAY_LANE_DIR=$(GRAY_LANE_DIR) GRAY_TOP_DIR=$(GRAY_TOP_DIR) \
+	GRAY_CORNER=$(1) GRAY_REPORT=$(2).txt GRAY_CASE=$(3) sta -no_splash -exit scripts/gray_top.tcl > $(2).log 2>&1
+
+gray-report:
+	mkdir -p $(REPORTS_DIR)/gray
+	status=0; \
+	for corner in SS FF; do \
+	  $(call gray_top,$$corner,$(REPORTS_DIR)/gray/$$corner,) || status=1; \
+	  grep -E "^(FAIL|corner|SS |FF |gray report (SS|FF))" $(REPORTS_DIR)/gray/$$corner.log || status=1; \
+	done; \
+	cat $(REPORTS_DIR)/gray/SS.txt $(REPORTS_DIR)/gray/FF.txt > $(REPORTS_DIR)/gray/gray_report.txt || status=1; \
+	exit $$status
+
+# Bit 1 of lane 2's write pointer is launched 300 ps after its clock. The report must fail on that
+# bus's skew.
+gray-report-bad:
+	mkdir -p $(REPORTS_DIR)/gray_bad
+	! $(call gray_top,SS,$(REPORTS_DIR)/gray_bad/SS,tests/cases/gray_top_late_bit.tcl)
+	grep -E "^FAIL SS u_lane2 write: skew" $(REPORTS_DIR)/gray_bad/SS.log
+	@echo "the bad case failed as it should"
