@@ -331,7 +331,7 @@ In r11 the partition is 2% under its plan, and its scan flops take 42% of its ce
 
 .. cell-table start, written by scripts/cell_kinds.py
 
-Placed cells in the lane of runs/r11 and the top of runs/r14, on the flow of commit 74fd267, as ``make cell-table`` counts them from each level's routed database. Area is the cells' footprint in um2.
+Placed cells in the lane of runs/r11 and the top of runs/r14, on the flow of commit 74fd267, as ``make cell-table`` counts them from each level's routed database (``final.odb``, sha256 e9dff1e196b8 and b73cac1c78b7). Area is the cells' footprint in um2.
 
 .. list-table::
    :header-rows: 1

@@ -67,7 +67,7 @@ class Failure(Exception):
 
 # RTL HIERARCHY
 # Synthesis keeps every module (SYNTH_HIERARCHICAL with no minimum size), so each cell's name
-# holds its instance path, and the module of each step comes from the RTL.
+# holds its instance path, and the module at the end of each path comes from the RTL.
 def rtl_hierarchy(rtl):
     modules = {}
     files = sorted(rtl.glob("*.sv"))
@@ -106,7 +106,8 @@ def module_of(hierarchy, level, path):
 
 
 # DATABASES
-def read_block(path):
+# odb is imported here, because the table step runs in plain Python.
+def read_database(path):
     import odb
     if not path.is_file():
         raise Failure(f"no database {path}")
@@ -114,10 +115,18 @@ def read_block(path):
     odb.read_db(db, str(path))
     if db.getChip() is None or db.getChip().getBlock() is None:
         raise Failure(f"{path} holds no design")
-    return db.getChip().getBlock()
+    return db
 
 
-def not_counted(inst, level):
+def instance_names(path):
+    import odb
+    db = read_database(path)
+    names = [inst.getName() for inst in db.getChip().getBlock().getInsts()]
+    odb.dbDatabase.destroy(db)
+    return names
+
+
+def not_counted(inst):
     master = inst.getMaster()
     kind = master.getType()
     name = master.getName()
@@ -135,10 +144,8 @@ def not_counted(inst, level):
 def origins(build, final_names):
     first = {}
     for stage in STAGES[:-1]:
-        path = build / f"{stage}.odb"
-        block = read_block(path)
-        for inst in block.getInsts():
-            first.setdefault(inst.getName(), stage)
+        for name in instance_names(build / f"{stage}.odb"):
+            first.setdefault(name, stage)
     return {name: first.get(name, "final") for name in final_names}
 
 
@@ -204,14 +211,14 @@ def count(arguments):
     if level not in hierarchy:
         raise Failure(f"no module {level} in the RTL")
 
-    block = read_block(final)
+    block = read_database(final).getChip().getBlock()
     micron = block.getDbUnitsPerMicron()
     counted = []
     excluded = {kind: [0, 0.0] for kind in NOT_COUNTED}
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight() / micron / micron
-        kind = not_counted(inst, level)
+        kind = not_counted(inst)
         if kind:
             excluded[kind][0] += 1
             excluded[kind][1] += area
@@ -349,7 +356,8 @@ def table(arguments):
         return [f"{count:,}", f"{area:,.1f}"]
 
     lines = [START, "", f"Placed cells in {arguments.source}, as ``make cell-table`` counts them "
-             "from each level's routed database. Area is the cells' footprint in um2."]
+             f"from each level's routed database (``final.odb``, sha256 {lane['sha256'][:12]} and "
+             f"{top['sha256'][:12]}). Area is the cells' footprint in um2."]
     lines.append("")
     group_rows = []
     for group, members in GROUPS:
