@@ -11,6 +11,7 @@ REPORTS_SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff
 CELL_TABLE_SOURCE ?= the lane of runs/r11 and the top of runs/r14, on the flow of commit 74fd267
 CELL_KINDS := openroad -python -exit -threads 2 scripts/cell_kinds.py count
 cell-table:
+	rm -rf $(REPORTS_DIR)/cells
 	mkdir -p $(REPORTS_DIR)/cells
 	$(CELL_KINDS) --level bf_lane --build $(BUILD_DIR)/bf_lane --signoff $(REPORTS_SIGNOFF_DIR)/bf_lane \
 	  --out $(REPORTS_DIR)/cells/bf_lane.json
@@ -22,6 +23,7 @@ cell-table:
 # A copy of the routed lane with one cell under a name that no flow step gives. It must stop the
 # count as unclassified.
 cell-table-bad:
+	rm -rf $(REPORTS_DIR)/cells_bad
 	mkdir -p $(REPORTS_DIR)/cells_bad
 	openroad -python -exit tests/cases/cells_bad_stray.py --source $(BUILD_DIR)/bf_lane/final.odb \
 	  --out $(REPORTS_DIR)/cells_bad/final.odb
@@ -41,6 +43,7 @@ gray_top = PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) GRAY_LANE_DIR=$(GRA
 	GRAY_CORNER=$(1) GRAY_REPORT=$(2).txt GRAY_CASE=$(3) sta -no_splash -exit scripts/gray_top.tcl > $(2).log 2>&1
 
 gray-report:
+	rm -rf $(REPORTS_DIR)/gray
 	mkdir -p $(REPORTS_DIR)/gray
 	status=0; \
 	for corner in SS FF; do \
@@ -53,6 +56,7 @@ gray-report:
 # Bit 1 of lane 2's write pointer is launched 300 ps after its clock. The report must fail on that
 # bus's skew.
 gray-report-bad:
+	rm -rf $(REPORTS_DIR)/gray_bad
 	mkdir -p $(REPORTS_DIR)/gray_bad
 	! $(call gray_top,SS,$(REPORTS_DIR)/gray_bad/SS,tests/cases/gray_top_late_bit.tcl)
 	grep -E "^FAIL SS u_lane2 write: skew" $(REPORTS_DIR)/gray_bad/SS.log
