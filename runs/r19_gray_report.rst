@@ -3,7 +3,7 @@ Gray buses on the placed partitions
 
 ``make check-gray`` judges the elastic buffer's pointers in the lane alone, with ideal clocks at the lane's ports. This run reads them in each of the four placed partitions, with the top's clock trees ahead of them. The RTL has two Gray buses in each partition, the write pointer (``rx_clk`` into ``core_clk``) and the read pointer (``core_clk`` into ``rx_clk``) of ``u_eb``, each of 4 bits. The other crossings are single-bit levels into a ``bf_sync`` and the entries' payload, which the pointers guard.
 
-The command was ``make gray-report`` (``scripts/gray_top.tcl``, commit f08078a). It links the top's netlist and the lane's netlist from the sign-off outputs of r14 and r11, reads the top's SPEF and the lane's SPEF once for each of ``u_lane0`` to ``u_lane3`` (``read_spef -path``), and takes the top's func constraints, derates included, at SS and at FF. The databases are the routed ones of the flow of commit 74fd267: ``bf_lane/final.odb`` (sha256 e9dff1e196b8) and ``pinedale_bf/final.odb`` (sha256 b73cac1c78b7), as named in the sign-off reports of r11 and r14.
+The command was ``make gray-report`` (``scripts/gray_top.tcl``, commit f08078a), and it gave the same tables again on commit 2ca25af. It links the top's netlist and the lane's netlist from the sign-off outputs of r14 and r11, reads the top's SPEF and the lane's SPEF once for each of ``u_lane0`` to ``u_lane3`` (``read_spef -path``), and takes the top's func constraints, derates included, at SS and at FF. The databases are the routed ones of the flow of commit 74fd267: ``bf_lane/final.odb`` (sha256 e9dff1e196b8) and ``pinedale_bf/final.odb`` (sha256 b73cac1c78b7), as named in the sign-off reports of r11 and r14.
 
 Measurement
 -----------
