@@ -768,6 +768,8 @@ module pinedale_bf_tb;
     int missing;
     longint cycles;
     longint delivered;
+    int late_lane;
+    int late_blocks;
 
     failed = 1'b0;
     rst_n = 1'b0;
@@ -810,6 +812,11 @@ module pinedale_bf_tb;
       dump_offset = -1;
     load_case();
     self_test();
+
+    // Extra skew on one lane, for runs that must fail
+    if ($value$plusargs("late_lane=%d", late_lane) && $value$plusargs("late_blocks=%d", late_blocks))
+      skew[late_lane] += late_blocks;
+
     $display("run %s: epochs %0d from %0d, %0d packets, lanes at %0d %0d %0d %0d ppm, skew %0d %0d %0d %0d blocks",
              test_name, epochs, first_epoch, packets, ppm[0], ppm[1], ppm[2], ppm[3], skew[0], skew[1], skew[2], skew[3]);
     loaded = 1'b1;

@@ -1,0 +1,18 @@
+// Behaviour of the kit's clock gate, for benches that scripts/bench.mk builds outside sign-off.
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+
+  logic enabled;
+
+  always_latch begin
+    if (!CLK)
+      enabled = ENA | SE;
+  end
+
+  assign GCLK = CLK & enabled;
+
+endmodule
