@@ -90,3 +90,11 @@ reason = "the asynchronous reset, synchronized in each domain"
 scheme = "qualified"
 from = ["u_eb.g_entry[*].payload", "u_eb.g_entry[*].kind"]
 reason = "elastic buffer entries, written before the write pointer that shows them crosses and read only after"
+
+# The partition's own ports, driven directly: reset and lane reset in mid-traffic, with an access in
+# the first cycle after each. The top's bench cannot see them behind the crossbar map.
+[[extra_bench]]
+top = "bf_lane_tb"
+files = ["tb/bf_lane_tb.sv"]
+plusargs = ["+rx_ppm=-100", "+rx_ppm=100"]
+timescale = "1ns/1ps"
