@@ -98,3 +98,13 @@ top = "bf_lane_tb"
 files = ["tb/bf_lane_tb.sv"]
 plusargs = ["+rx_ppm=-100", "+rx_ppm=100"]
 timescale = "1ns/1ps"
+
+# The top's bench again, with the reset rules of the lane ports held at every u_laneK while the
+# top drives them, through the runs that reset the lanes.
+[[extra_bench]]
+top = "pinedale_bf_tb"
+files = ["rtl/bf_align.sv", "rtl/bf_config_parser.sv", "rtl/bf_coeff_ram.sv", "rtl/bf_tracker.sv", "rtl/bf_crossbar.sv",
+         "rtl/bf_adder_tree.sv", "rtl/bf_station_ram.sv", "rtl/bf_station_delay.sv", "rtl/bf_beam.sv", "rtl/bf_output.sv",
+         "rtl/pinedale_bf.sv", "tb/pinedale_bf_tb.sv", "tb/lane_port_checker.sv"]
+plusargs = ["+test=reset", "+test=lane_reset", "+test=lane_faults", "+test=lock_loss"]
+timescale = "1ns/1ps"
