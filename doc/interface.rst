@@ -149,6 +149,52 @@ Partition ports (``bf_lane``)
 
 Every partition port is registered next to its pin, so each crossing of the partition edge costs one cycle on each side.
 
+Reset behaviour at the partition ports
+--------------------------------------
+
+The partition's outputs follow from the reset rules of the specification, two synchronizer stages on ``rst_n`` in each domain, and the registers at every pin. Edges below are rising edges of ``core_clk``.
+
+* ``rst_n`` falling is seen by the core half at the second edge, so every output register holds its reset value from the third edge after ``rst_n`` falls.
+* The core half leaves reset at the second edge after ``rst_n`` rises. An input sampled at that edge is the first one accepted, so the cycle that ends there is the first cycle after reset. An input sampled one edge earlier is ignored. A ``rst_n`` that arrives during a lane reset ends the lane reset as well.
+* ``lane_reset`` sampled at edge c resets every output register at edge c + 2 and holds the core half in reset for 16 cycles. The input sampled at edge c + 17 is the first one accepted. The rx half stays in reset until its synchronizer releases, a few ``rx_clk`` cycles later.
+* The deskew FIFO comes out of either reset empty and hunting, with no ``dsk_flush`` needed. The elastic buffer comes out empty on both sides, and both weight sets are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - During ``rst_n`` or a lane reset
+     - First cycle after
+     - Afterwards
+   * - ``lane_locked``
+     - low
+     - low
+     - low until the rx half has seen 64 valid headers in a row, so for at least 64 ``rx_clk`` cycles
+   * - ``dsk_level``
+     - 0
+     - 0
+     - 0 until the first AM written after the lane has locked
+   * - ``dsk_head_am``
+     - low
+     - low
+     - high once that AM is written, since it is then the head entry
+   * - ``ctl_valid``
+     - low
+     - low
+     - low until the first AM or configuration block written after the lane has locked; no block written before the reset is ever shown
+   * - ``ctl_marker``, ``ctl_data``
+     - no meaning
+     - no meaning
+     - meaningful only with ``ctl_valid`` high
+   * - ``tap_valid``
+     - low
+     - low
+     - low until the first data block popped after the reset
+   * - ``tap_sum``
+     - no meaning
+     - no meaning
+     - meaningful only with ``tap_valid`` high; zero for every sample until a weight written after the reset has been swapped in
+
 Configuration packets
 ---------------------
 

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The design is verified at the top level by one self-checking bench, ``tb/pinedale_bf_tb.sv``, written from the specification and the interface document without reading the RTL bodies. The bench drives four lane transmitters on independent rx clocks (clause 49 scrambler, one AM per epoch, idle insertion for rate matching, configuration packets in lane 0's idle slots, per-lane skew and header faults) from a sample source at exactly 800 MSa/s. Every output with ``beam_valid`` high is compared bit for bit with the Python reference model in ``model/``, through hashes of each 64 outputs per beam that the model writes into ``tests/cases``. The lane partition is tested where it stands, through ``dut.u_lane0`` to ``dut.u_lane3``.
+The design is verified at the top level by one self-checking bench, ``tb/pinedale_bf_tb.sv``, written from the specification and the interface document without reading the RTL bodies. The bench drives four lane transmitters on independent rx clocks (clause 49 scrambler, one AM per epoch, idle insertion for rate matching, configuration packets in lane 0's idle slots, per-lane skew and header faults) from a sample source at exactly 800 MSa/s. Every output with ``beam_valid`` high is compared bit for bit with the Python reference model in ``model/``, through hashes of each 64 outputs per beam that the model writes into ``tests/cases``. The lane partition is tested where it stands, through ``dut.u_lane0`` to ``dut.u_lane3``, and its own ports are tested by a second bench, ``tb/bf_lane_tb.sv`` (see Partition ports and resets).
 
 The model's own tests are in ``tests/test_model.py`` (CRC against zlib, scrambler round trip, clamps, weights at the mu extremes, a sidereal trajectory against the closed-form polynomial, the schedules of the lane events, and that the committed case files are current).
 
@@ -46,6 +46,50 @@ Two lane events are aimed at mutants that the other runs cannot see (see Survivi
 * A fill pauses every lane for 27 cycles and one lane (lane 2 in ``wrap``) 21 cycles after the others. That lane keeps sending while no pop can be made, so its deskew FIFO fills and its elastic buffer takes the rest. It is still paused when the pops resume. Every lane comes back with the same backlog, so the skew is as before, and the outputs of the epoch are compared as usual. A lead of 21 cycles leaves the buffer full for 11 cycles, 20 never fill it and 22 overflow it. The episodes are 1.5 epochs apart, so the oldest entry of the full buffer moves on by five each time and every entry is the oldest once.
 * In an outage a lane holds ``rx_valid`` low and loses the blocks due meanwhile, so it comes back on schedule. After an outage across ``rst_n``, lane 0 of ``lane_faults`` sends bad headers on its idle blocks past the next AM. Idle blocks come every 33 slots at 0 ppm, and 66 around an AM, so the lane cannot finish 64 good headers before that AM has gone by. The release must then wait for the AM after it. The outage keeps lane 0 from writing while the core half comes out of reset.
 
+Lane rate and skew
+------------------
+
+The requirement is a run with the lanes at -100, 0, +50 and +100 ppm and up to 12 blocks of skew, bit-exact to the model over 40,000 core cycles with no slip. ``ppm_slow_late`` and ``ppm_fast_late`` drive it, with the late lane at each ppm extreme. The sign-off bench sees only the top's ports, so the figures per lane come from ``make bench-lane-rate``. It builds the same bench with ``tb/lane_monitor.sv`` bound into every ``bf_lane``, runs both cases and reads the logs with ``scripts/lane_rate.py``. The monitor reads the lane's own nets, which the sign-off bench must not do, so it is never part of the sign-off build.
+
+We count a slip when a lane loses or repeats a block against the others. The monitor counts two kinds:
+
+* a block refused by a full elastic buffer while the lane is locked and the run is being judged;
+* a sample at the output of unpack that is not the next one in the sequence started by the lane's last popped AM, or an AM popped when that count does not stand at the first sample of the AM's epoch.
+
+A sample that is neither the expected one nor two samples off counts as wrong, which fails the run as well. The fills are the least and most entries of the elastic buffer (write pointer less read pointer, both read in the core domain) and of the deskew FIFO (``dsk_level``), taken every core cycle from the AM pop of a release to the next flush.
+
+On the RTL at commit f922ecf, and on the top's final netlist with the monitor added to the gate simulation's build, both runs give 0 slips on every lane. The leading lane's deskew FIFO reaches all 16 entries at 12 blocks of skew, and no elastic buffer holds more than 3 blocks (runs/r15_lane_rate.rst).
+
+``make bench-lane-rate-bad`` runs ``ppm_fast_late`` with ``+late_lane=3 +late_blocks=8``, so lane 3 is 20 blocks behind lane 0, past the 16 that the alignment can absorb (specification, "Lane alignment"). The target passes only if the slip check fails. It does, with 33 elastic buffer overflows on lane 0, one in each epoch, and no epoch is compared.
+
+Partition ports and resets
+--------------------------
+
+The top's bench cannot see what a lane shows at its own ports. After a reset every crossbar slot is disabled until a pointing applies, and the alignment flushes every FIFO before the first write, so a lane that keeps stale weights or stale entries gives the same beams. ``tb/bf_lane_tb.sv`` drives one ``bf_lane`` directly, in the way the top would, and checks its outputs against the reset rules of the interface document. It runs as an ``[[extra_bench]]`` of ``signoff/bf_lane.toml``, once with the lane at -100 ppm and once at +100 ppm. Extra benches count for mutants and coverage but not at a release, and ``gatesim`` runs only the sign-off bench, so this bench has not been run on a netlist.
+
+The lane carries an AM every 32 data blocks and an idle after every eighth. Every weight is {k = 0, w0, w1 = 0} with w0 = 64 (beam 0) or 128 (beam 1), so every ``tap_sum`` field is the sample itself or twice it, and each sample is checked against the sequence sent. The pops follow the top's rules (no pops in consecutive cycles, none for a block that a pop in flight has claimed, an AM only after 32 data pops and with no pop in flight). The run goes through four resets in mid-traffic:
+
+* a power-up ``rst_n``;
+* ``rst_n`` for 30 cycles;
+* a lane reset;
+* a lane reset with a six-cycle ``rst_n`` three cycles after it, which must end the lane reset as well.
+
+Each reset after the first follows a burst of ten configuration blocks and a pause, so that every elastic buffer entry holds a control block when it comes. Each is checked as follows:
+
+* From the third edge after ``rst_n`` falls, or the second after ``lane_reset`` is sampled, until 150 cycles after the reset ends, ``dsk_level``, ``dsk_head_am``, ``ctl_valid`` and ``tap_valid`` are zero. ``lane_locked`` stays low for at least 60 ``rx_clk`` cycles after the reset ends.
+* A weight write sampled one edge before the first cycle after reset is ignored, and one in the first cycle is kept. The first cycle also carries a pop with ``epoch_swap``, which the empty FIFO must ignore.
+* The FIFO hunts without a flush. Whenever it holds blocks before its first pop, the head is an AM.
+* ``ctl_*`` shows exactly the AMs and configuration blocks sent after the lane has locked again, in order.
+* Every sample uses the weights that the reset left, all zero except the set written in the first cycle, until the next full write has been swapped in.
+
+A second extra bench of ``bf_lane`` runs the top's bench through ``reset``, ``lane_reset``, ``lane_faults`` and ``lock_loss`` with ``tb/lane_port_checker.sv`` bound into every ``bf_lane``. The checker reads only the partition's ports, so it holds the same rules at ``u_lane0`` to ``u_lane3`` while the top drives them:
+
+* reset values on every output while the core half is in reset, which the checker works out from ``rst_n`` through two stages and from ``lane_reset`` through its input register and the 16-cycle stretch;
+* ``lane_locked`` low for 60 ``rx_clk`` cycles after each reset, and no ``dsk_level``, ``dsk_head_am``, ``ctl_valid`` or ``tap_valid`` before it has risen again;
+* ``tap_sum`` zero on every sample while no weight other than zero has been written since the reset.
+
+The top makes no access in the first cycle after a reset, so that rule rests on ``tb/bf_lane_tb.sv`` alone. The checker is bound, and the sign-off bench may hold neither a ``bind`` nor a hierarchical name, so it stays out of the sign-off bench and out of ``gatesim``.
+
 Bench clock fault
 -----------------
 
@@ -56,7 +100,7 @@ Under Verilator 5.046, ``longint'($realtime * 1000.0)`` in ``now_ps()`` truncate
 Results
 -------
 
-Figures from ``signoff run signoff/pinedale_bf.toml`` and ``signoff run signoff/bf_lane.toml``, each with ``--only lock,design,bench,mutants,coverage -j 4``. The first column is commit ca304ec. The second adds the fill episodes to ``wrap`` and the dark lane reset to ``lane_faults``. The mutant draw is the same in both.
+Figures from ``signoff run signoff/pinedale_bf.toml`` and ``signoff run signoff/bf_lane.toml``, each with ``--only lock,design,bench,mutants,coverage``. The first column is commit ca304ec. The second adds the fill episodes to ``wrap`` and the dark lane reset to ``lane_faults`` (both with ``-j 4``). The third is commit 82890fc, which adds the two extra benches of ``bf_lane`` (``-j 1`` for the top, ``-j 2`` for the lane). The mutant draw is the same in all three. At the lane level the figures with the extra benches are given first, and those of the top's bench alone, which is what counts at a release, in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -65,75 +109,89 @@ Figures from ``signoff run signoff/pinedale_bf.toml`` and ``signoff run signoff/
      - Goal
      - ca304ec
      - with the new episodes
+     - with the lane benches
    * - ``bench_input_samples_per_kcycle`` (``workload``)
      - at least 12,780
+     - 12,800
      - 12,800
      - 12,800
    * - release latency, cycles (``latency``, 3,072 blocks)
      - at most 24
      - min 17, mean 17.27, max 20
      - min 17, mean 17.27, max 20
+     - min 17, mean 17.27, max 20
    * - mutants, top (all, control)
      - 26 of 30, 14 of 20
      - 27 of 30, 16 of 20
+     - 27 of 30, 17 of 20
      - 27 of 30, 17 of 20
    * - mutants, lane (all, control)
      - 26 of 30, 14 of 20
      - 29 of 30, 16 of 20
      - 29 of 30, 17 of 20
+     - 30 of 30, 20 of 20 (29 of 30, 17 of 20)
    * - line coverage, top
      - at least 90%
+     - 100% (780 of 780)
      - 100% (780 of 780)
      - 100% (780 of 780)
    * - branch coverage, top
      - at least 90%
      - 99.7% (315 of 316)
      - 99.7% (315 of 316)
+     - 99.7% (315 of 316)
    * - line coverage, lane
      - at least 90%
+     - 100% (201 of 201)
      - 100% (201 of 201)
      - 100% (201 of 201)
    * - branch coverage, lane
      - at least 90%
      - 98.2% (56 of 57)
      - 98.2% (56 of 57)
+     - 98.2% (56 of 57)
    * - simulation time of the 12 runs, top
      - under 40 s
      - 12.3 s
      - 13.3 s
+     - 13.1 s
 
-The branch that no run reaches at either level is the ``scan_clk`` arm of ``bf_clock_mux`` (``test_mode`` high), because the bench does not run scan.
+The branch that no run reaches at either level is the ``scan_clk`` arm of ``bf_clock_mux`` (``test_mode`` high), because no bench runs scan.
 
 The release latency is measured from the input edge of the latest lane to the output, less the specification's minimum front end of 15 core cycles, so it is an upper bound.
 
 Surviving mutants
 -----------------
 
-Each survivor was given a better test where a port-level test can see it. These remain, at ca304ec and with the new episodes alike:
+Each survivor was given a better test where a test at some port can see it. These remain at 82890fc, all in the top's draw. The lane's draw has none left.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no port-level test sees it
+     - Why no port-level test of the top sees it
    * - ``bf_align``: ``tap_epoch`` steps at sample 1015 instead of 1023
      - ``tap_epoch`` is read only with the first sample of an epoch, by which time both counts agree or a release has reloaded it
    * - ``bf_fd_mac``: bit 0 of the partial sum inverted
      - bit 0 of the carry word and of the rounding constant is always zero, so the flip never reaches bits 6 and up
-   * - ``bf_weight_regs``: a shadow weight resets to 1
-     - with no packet applied every crossbar slot is disabled, and after an apply every pass rewrites all shadow sets before a valid epoch uses them
+   * - ``bf_weight_regs`` in ``u_lane1``: a shadow weight resets to 1
+     - with no packet applied every crossbar slot is disabled, and after an apply every pass rewrites all shadow sets before a valid epoch uses them. At the lane's ports the change is seen: a copy of the RTL with every shadow set reset to 1 fails ``tb/bf_lane_tb.sv`` and the lane port checker in every one of its four runs
    * - ``bf_beam``: the pending epoch follows the tracker
      - it delays the switch only when the tracker is two epochs ahead of the samples, which happens only in epochs that must stay invalid
    * - ``bf_beam``: switch without ``tap_valid``
      - the switch moves to an idle cycle just ahead of the same sample
-   * - ``bf_deskew_fifo``: write pointer reset value
-     - the alignment flushes every FIFO from reset before any write
-   * - ``bf_elastic_buffer``: write pointer reset value
-     - the extra reads land while the FIFOs flush or hunt, and the specification does not fix the release epoch closely enough to see a one-epoch delay
-   * - ``bf_lane``: core half not reset by ``rst_n`` (three mutants)
-     - weights kept from before the reset are masked by the disabled crossbar map, and everything else is flushed or relocked before any output. The dark lane reset in ``lane_faults`` does not see them either
+   * - ``bf_deskew_fifo`` in ``u_lane1``: write pointer reset value
+     - the alignment flushes every FIFO from reset before any write. At the lane's ports the change is seen: a copy of the RTL with the write pointer reset to 2 fails ``tb/bf_lane_tb.sv``, where the FIFO hunts from reset without a flush and its head is then not the AM
 
-Two former survivors are now caught:
+The top's draw flattens the partitions into the top, so neither extra bench of ``bf_lane`` can run in it, and the two lane survivors stay.
+
+These former survivors of the lane's draw are now caught by the extra benches (``build/signoff/bench_lane/mutants/mutants.csv``):
+
+* ``bf_elastic_buffer`` write pointer reset to 8 (mutant 29). After a reset the first write shows the read side nine entries, eight of them stale, and ``ctl_*`` shows the configuration blocks written before the reset. ``tb/bf_lane_tb.sv`` and the port checker both fail.
+* ``bf_sync`` stage 2 of the core reset synchronizer stuck at 1 (mutant 90), so ``rst_n`` never resets the core half. ``lane_locked`` and ``tap_valid`` stay high into the reset, and the weights survive it. Both extra benches fail.
+* ``core_por`` stuck low (mutants 105 and 107), so ``rst_n`` does not end a lane reset that is still being stretched. Only ``tb/bf_lane_tb.sv`` sees it, with a ``rst_n`` six cycles long three cycles after a lane reset: the weight written in the first cycle after ``rst_n`` is lost.
+
+Two former survivors were caught earlier:
 
 * ``bf_elastic_buffer``, entry 4 of lane 2 clocked on every write. It damages the entry only while the buffer is exactly full with its oldest block in entry 4 and no block is written. The overflow in ``lane_faults`` reaches full, but the next block overflows the lane and the flush discards the damaged entry. The fill episodes in ``wrap`` hold the buffer full with every entry oldest in turn, and the outputs of epoch +29 then differ from the model.
 * ``bf_lane``, rx half not reset by ``rst_n``. With the short ``rst_n`` in ``lane_faults`` the core half's reset puts the pointers out of step, the next write overflows the buffer and the lane unlocks, so the release comes at the same epoch. That test stays, since it checks a rule of the specification. In the dark lane reset no block is written until the pointers agree again, so the lane stays locked. The release then comes at epoch +31 instead of +32, and ``beam_valid`` rises in epoch +33, which the model forbids.
@@ -147,3 +205,5 @@ Known weaknesses
 * The fill lead of 21 cycles was set by watching lane 2's elastic buffer from a debug copy of the bench, so this stimulus, unlike the rest, rests on the RTL. A change that makes it overflow lane 2 shows as missing epochs in ``wrap``, but a change that leaves the buffer one block short of full passes without filling it.
 * Only lane 2's elastic buffer is filled, and only lane 0 is held out of lock after ``rst_n``.
 * Scan mode is not run by this bench. ``make check-scan`` shifts every chain of the netlists instead.
+* CI does not run ``make bench-lane-rate`` or ``make bench-lane-rate-bad``. The sign-off bench still passes both ppm runs at both levels, but the slip count and the fills are only as current as the last run of those targets.
+* The rules of the lane ports bind at a release only as far as the top's bench sees them, because both benches that check them are extra benches.

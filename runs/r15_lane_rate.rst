@@ -1,0 +1,106 @@
+Lane rate and skew, slips, and resets at the lane ports
+======================================================
+
+The requirement for the lanes asks for a run at -100, 0, +50 and +100 ppm with up to 12 blocks of skew, bit-exact to the model over 40,000 core cycles with no slip. ``ppm_slow_late`` and ``ppm_fast_late`` drive it, but the bench gave only a pass and the outputs compared, with no figure per lane and no count of slips. Four mutants of ``bf_lane`` also survived (three with the core half not reset by ``rst_n``, one with the elastic buffer's write pointer reset to 8), because the top's disabled crossbar map and its flush after reset hide what a lane shows at its own ports.
+
+Per-lane figures and the slip check
+-----------------------------------
+
+``make bench-lane-rate`` builds the bench with ``tb/lane_monitor.sv`` bound into every lane and reads the logs with ``scripts/lane_rate.py``. The slip count is the monitor's own check, as doc/verification.rst defines it. On the RTL, at commit f922ecf::
+
+   | ppm_slow_late | 0 | -100 | 12 | 41920 | 41307 | 30976 | 30 | 33 | 0 | 0 to 2 | 1 to 4 |
+   | ppm_fast_late | 0 | -100 | 0 | 41920 | 41306 | 30976 | 30 | 33 | 0 | 0 to 3 | 13 to 16 |
+   slip check: PASS, 0 slips
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lane
+     - ppm
+     - Skew (blocks)
+     - Slips
+     - Elastic buffer fill
+     - Deskew FIFO fill
+   * - ``ppm_slow_late``
+     - 0, 1, 2, 3
+     - -100, 0, +50, +100
+     - 12, 0, 5, 9
+     - 0, 0, 0, 0
+     - 0 to 2 on every lane
+     - 1 to 4, 13 to 16, 8 to 12, 4 to 7
+   * - ``ppm_fast_late``
+     - 0, 1, 2, 3
+     - -100, 0, +50, +100
+     - 0, 4, 8, 12
+     - 0, 0, 0, 0
+     - 0 to 3, 0 to 2, 0 to 2, 0 to 2
+     - 13 to 16, 9 to 12, 5 to 8, 1 to 4
+
+Each run lasts 41,920 core cycles from the release of ``rst_n``, of which every lane is aligned for 41,307 (``ppm_slow_late``) or 41,306 (``ppm_fast_late``). Each compares 30,976 outputs and 30 whole epochs against the model, and every lane pops 33 AMs and delivers 33,045 samples in sequence. The leading lane's deskew FIFO reaches all 16 entries at 12 blocks of skew, while its elastic buffer holds at most 3 blocks, as the specification's margin of 16 blocks predicts.
+
+``make bench-lane-rate-bad`` puts lane 3 of ``ppm_fast_late`` 20 blocks behind lane 0. The slip check fails, as it must::
+
+   SLIP lane 0: elastic buffer overflow at 671.134 ns
+   | late_lane | 0 | -100 | 0 | 41920 | 150 | 0 | 0 | 33 | 33 | 5 to 8 | 15 to 15 |
+   slip check: FAIL, 33 slips
+   FAIL late_lane: lane 0 slipped 33 times (33 elastic buffer overflows)
+
+On the netlists
+---------------
+
+``signoff run signoff/pinedale_bf.toml --only gatesim -j 2 --out build/signoff/bench_gates_top`` at f922ecf passed 24 of 24 items. Both ppm runs pass on the synthesized and the final netlist of the top from seeds 1 to 3 and from all ones, and each of the eight logs reads ``30 epochs compared whole, 30976 outputs compared in all``. The monitor is not part of that build, so we repeated the final netlist's build command from ``gatesim/final/build.log.cmd`` with ``tb/lane_monitor.sv`` added, and ran both cases from seed 1. At the top the partitions are simulated from their RTL, so the monitor can read them. The per-lane table is identical to the RTL's in every figure, with 0 slips.
+
+At the lane level, ``signoff run signoff/bf_lane.toml --only gatesim -j 2 --out build/signoff/bench_gates_lane`` at 5354ac8 (the sign-off bench as at f922ecf) also passed 24 of 24 items, with the lane's netlists in place of the partitions, and its 16 logs of the ppm runs read the same 30 epochs and 30,976 outputs. The monitor cannot read the lane's netlist, so there are no per-lane fills from it.
+
+Resets at the lane ports
+------------------------
+
+doc/interface.rst now states what each north-edge output shows during ``rst_n`` and a lane reset, in the first cycle after, and afterwards, from the specification's reset rules. ``tb/bf_lane_tb.sv`` checks it on one lane driven directly, as an extra bench of ``signoff/bf_lane.toml``. The RTL agrees with every rule. Hand-made copies of the RTL with each surviving change (core synchronizer stuck released, ``core_por`` stuck low, elastic buffer write pointer reset to 8, deskew write pointer reset to 2, shadow weights reset to 1) each failed the bench before it went into sign-off::
+
+   dsk_wr2: BENCH FAIL at 278.000 ns: the deskew FIFO hunts and holds 1 blocks with no AM at its head
+   eb_wr8: BENCH FAIL at 1145.000 ns: during or just after a reset: dsk_level 0, dsk_head_am 0, ctl_valid 1, tap_valid 0
+   sync_stuck: BENCH FAIL at 288.000 ns: tap_sum e000000000000000005b, expected 0000000000000000005b
+   por_stuck: BENCH FAIL at 3462.000 ns: tap_sum 00000000000000000000, expected 0000000000e000000000
+
+A second extra bench runs the top's bench through ``reset``, ``lane_reset``, ``lane_faults`` and ``lock_loss`` with ``tb/lane_port_checker.sv`` bound into every lane, which holds the same rules at ``u_lane0`` to ``u_lane3`` from their ports alone (commit 82890fc).
+
+``signoff run signoff/bf_lane.toml --only lock,design,bench,mutants,coverage -j 2 --out build/signoff/bench_lane`` at 82890fc, with the same draw as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (r11 sign-off)
+     - With the lane bench
+   * - mutants, lane, all
+     - 29 of 30
+     - 30 of 30 (29 by the top's bench alone)
+   * - mutants, lane, control
+     - 17 of 20
+     - 20 of 20 (17 by the top's bench alone)
+   * - line coverage, lane
+     - 100% (201 of 201)
+     - 100% (201 of 201)
+   * - branch coverage, lane
+     - 98.2% (56 of 57)
+     - 98.2% (56 of 57)
+
+The tool records one catching run for each mutant, here always ``bf_lane_tb``. Running the checker's build (``mutants/bench2``) by hand with ``+signoff_mutant=N`` from all ones, it fails mutant 29 in all four runs and mutant 90 in ``reset`` and ``lane_faults``, and passes 105 and 107, which need an access in the first cycle after ``rst_n``::
+
+   29,all,caught,bf_lane_tb.rx_ppm=100,"rtl/bf_elastic_buffer.sv:66: bit 3 of a constant inverted in 'if (wr_rst) begin' ..."
+   90,control,caught,bf_lane_tb.rx_ppm=100,rtl/bf_sync.sv:11: u_core_rst_sync.stage2 stuck at 1
+   105,control,caught,bf_lane_tb.rx_ppm=100,"rtl/bf_lane.sv:96: '~core_rst_n_sync' stuck at 0 in '~core_rst_n_sync & ~test_mode' ..."
+   107,control,caught,bf_lane_tb.rx_ppm=100,"rtl/bf_lane.sv:96: '~test_mode' inverted, in the logic of core_por"
+
+``signoff run signoff/pinedale_bf.toml --only lock,design,bench,mutants,coverage -j 1 --out build/signoff/bench_top`` at 82890fc gave the same figures as before: mutants 27 of 30 and 17 of 20, lines 100% (780 of 780), branches 99.7% (315 of 316), and 13.1 s for the 12 runs. Its survivors in the lanes (a shadow weight reset to 1 and the deskew write pointer reset to 2, both in ``u_lane1``) stay, since the top's draw flattens the partitions and no extra bench of the lane runs in it.
+
+The model's tests (``python3 -m pytest -q tests``, 30 passed) and ``python3 -m model.make_cases --check`` (12 case files match) pass.
+
+Not checked
+-----------
+
+* The sign-off rules keep a bench at the design's ports, with no hierarchical name and no ``bind``. The top's bench therefore still does not check the lane ports of ``u_lane0`` to ``u_lane3``. The lane bench checks one partition on its own, and counts for the lane's mutants and coverage but not at a release.
+* Extra benches are not run by ``gatesim``, so the lane bench has not been run on a netlist.
+* The monitor reads the elastic buffer's binary pointers from both domains in the core clock, so its fill is the instantaneous count and not what the synchronized pointers show.
+* The monitor has not been run on the lane's netlist, where the nets that it reads no longer exist.
