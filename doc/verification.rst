@@ -60,7 +60,10 @@ A sample that is neither the expected one nor two samples off counts as wrong, w
 
 On the RTL at commit f922ecf, and on the top's final netlist with the monitor added to the gate simulation's build, both runs give 0 slips on every lane. The leading lane's deskew FIFO reaches all 16 entries at 12 blocks of skew, and no elastic buffer holds more than 3 blocks (runs/r15_lane_rate.rst).
 
-``make bench-lane-rate-bad`` runs ``ppm_fast_late`` with ``+late_lane=3 +late_blocks=8``, so lane 3 is 20 blocks behind lane 0, past the 16 that the alignment can absorb (specification, "Lane alignment"). The target passes only if the slip check fails. It does, with 33 elastic buffer overflows on lane 0, one in each epoch, and no epoch is compared.
+``make bench-lane-rate-bad`` makes each kind of slip once, and passes only if the slip check fails on both runs:
+
+* ``ppm_fast_late`` with ``+late_lane=3 +late_blocks=8`` puts lane 3 20 blocks behind lane 0, past the 16 that the alignment can absorb (specification, "Lane alignment"). Lane 0 overflows 33 times, once in each epoch, and no epoch is compared.
+* ``ppm_slow_late`` with ``+fault_lane=1 +fault_ns=20000`` gives lane 1 one bad sync header at 20 us, on a data block, which the lane drops. The monitor counts one slip at sample 158 of epoch 17, and the bench fails on the outputs of that epoch. This is the known weakness of the block lock below.
 
 Partition ports and resets
 --------------------------

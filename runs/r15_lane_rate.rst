@@ -39,12 +39,16 @@ Per-lane figures and the slip check
 
 Each run lasts 41,920 core cycles from the release of ``rst_n``, of which every lane is aligned for 41,307 (``ppm_slow_late``) or 41,306 (``ppm_fast_late``). Each compares 30,976 outputs and 30 whole epochs against the model, and every lane pops 33 AMs and delivers 33,045 samples in sequence. The leading lane's deskew FIFO reaches all 16 entries at 12 blocks of skew, while its elastic buffer holds at most 3 blocks, as the specification's margin of 16 blocks predicts.
 
-``make bench-lane-rate-bad`` puts lane 3 of ``ppm_fast_late`` 20 blocks behind lane 0. The slip check fails, as it must::
+``make bench-lane-rate-bad`` puts lane 3 of ``ppm_fast_late`` 20 blocks behind lane 0, and separately gives lane 1 of ``ppm_slow_late`` one bad sync header on a data block at 20 us. The slip check fails on both, as it must::
 
    SLIP lane 0: elastic buffer overflow at 671.134 ns
    | late_lane | 0 | -100 | 0 | 41920 | 150 | 0 | 0 | 33 | 33 | 5 to 8 | 15 to 15 |
    slip check: FAIL, 33 slips
    FAIL late_lane: lane 0 slipped 33 times (33 elastic buffer overflows)
+
+   SLIP lane 1: sample 158 of epoch 17 out of sequence at 20051.500 ns
+   BENCH FAIL at 20106.000 ns: epoch 17 (+15) beam 0: outputs 128 to 191 hash to eb27acc1, model 5f016979
+   slip check: FAIL, 1 slips
 
 On the netlists
 ---------------

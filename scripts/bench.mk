@@ -22,12 +22,18 @@ bench-lane-rate: $(BENCH_MONITOR)
 	done
 	python3 scripts/lane_rate.py $(addprefix $(BENCH_DIR)/monitor/,$(addsuffix .log,$(LANE_RATE_RUNS)))
 
-# Lane 3 of ppm_fast_late runs 20 blocks late, past the 16 that the FIFOs hold, and the slip check
-# must fail on it.
+# Each kind of slip must fail the check once. Lane 3 of ppm_fast_late runs 20 blocks late, past
+# the 16 that the FIFOs hold, and overflows lane 0. Lane 1 of ppm_slow_late takes one bad header
+# on a data block, which drops it.
 bench-lane-rate-bad: $(BENCH_MONITOR)
 	$(BENCH_MONITOR) +verilator+seed+1 +test=ppm_fast_late +late_lane=3 +late_blocks=8 +period_ns=1 \
 	  > $(BENCH_DIR)/monitor/late_lane.log 2>&1 || true
-	if python3 scripts/lane_rate.py $(BENCH_DIR)/monitor/late_lane.log > $(BENCH_DIR)/monitor/late_lane.txt; then \
-	  cat $(BENCH_DIR)/monitor/late_lane.txt; echo "the slip check passed a lane 20 blocks late"; exit 1; fi
-	cat $(BENCH_DIR)/monitor/late_lane.txt
-	grep -q "^slip check: FAIL" $(BENCH_DIR)/monitor/late_lane.txt
+	$(BENCH_MONITOR) +verilator+seed+1 +test=ppm_slow_late +fault_lane=1 +fault_ns=20000 +period_ns=1 \
+	  > $(BENCH_DIR)/monitor/dropped_block.log 2>&1 || true
+	status=0; \
+	for run in late_lane dropped_block; do \
+	  if python3 scripts/lane_rate.py $(BENCH_DIR)/monitor/$$run.log > $(BENCH_DIR)/monitor/$$run.txt; then \
+	    echo "the slip check passed $$run"; status=1; fi; \
+	  cat $(BENCH_DIR)/monitor/$$run.txt; \
+	  grep -q "^slip check: FAIL" $(BENCH_DIR)/monitor/$$run.txt || status=1; \
+	done; exit $$status

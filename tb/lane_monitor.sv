@@ -59,6 +59,9 @@ module lane_monitor (
   endfunction
 
   initial begin
+    int fault_lane;
+    int fault_ns;
+
     path = $sformatf("%m");
     lane = -1;
     for (int i = 0; i + 6 < path.len(); i++) begin
@@ -78,6 +81,13 @@ module lane_monitor (
     eb_max = -1;
     dsk_min = 1000;
     dsk_max = -1;
+
+    // One bad sync header on this lane, for a run that must fail. The lane drops the block and
+    // runs two samples behind the others until the next AM pop (specification, "Block lock").
+    if ($value$plusargs("fault_lane=%d", fault_lane) && $value$plusargs("fault_ns=%d", fault_ns) && fault_lane == lane) begin
+      #(real'(fault_ns));
+      pinedale_bf_tb.corrupt_left[lane] = 1;
+    end
   end
 
   // LOST BLOCKS
