@@ -103,7 +103,7 @@ Under Verilator 5.046, ``longint'($realtime * 1000.0)`` in ``now_ps()`` truncate
 Results
 -------
 
-Figures from ``signoff run signoff/pinedale_bf.toml`` and ``signoff run signoff/bf_lane.toml``, each with ``--only lock,design,bench,mutants,coverage``. The first column is commit ca304ec. The second adds the fill episodes to ``wrap`` and the dark lane reset to ``lane_faults`` (both with ``-j 4``). The third is commit 82890fc, which adds the two extra benches of ``bf_lane`` (``-j 1`` for the top, ``-j 2`` for the lane). The mutant draw is the same in all three. At the lane level the figures with the extra benches are given first, and those of the top's bench alone, which is what counts at a release, in parentheses.
+Figures from ``signoff run signoff/pinedale_bf.toml`` and ``signoff run signoff/bf_lane.toml``, each with ``--only lock,design,bench,mutants,coverage``. The first column is commit ca304ec. The second adds the fill episodes to ``wrap`` and the dark lane reset to ``lane_faults`` (both with ``-j 4``). The third adds the two extra benches of ``bf_lane``, at commit 5354ac8 for the top (``-j 1``) and 82890fc for the lane (``-j 2``). The top's sources are the same in both commits. The mutant draw is the same in all three. At the lane level the figures with the extra benches are given first, and those of the top's bench alone, which is what counts at a release, in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +166,7 @@ The release latency is measured from the input edge of the latest lane to the ou
 Surviving mutants
 -----------------
 
-Each survivor was given a better test where a test at some port can see it. These remain at 82890fc, all in the top's draw. The lane's draw has none left.
+Each survivor was given a better test where a test at some port can see it. These remain, all in the top's draw. The lane's draw has none left.
 
 .. list-table::
    :header-rows: 1

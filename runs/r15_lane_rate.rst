@@ -37,7 +37,7 @@ Per-lane figures and the slip check
      - 0 to 3, 0 to 2, 0 to 2, 0 to 2
      - 13 to 16, 9 to 12, 5 to 8, 1 to 4
 
-Each run lasts 41,920 core cycles from the release of ``rst_n``, of which every lane is aligned for 41,307 (``ppm_slow_late``) or 41,306 (``ppm_fast_late``). Each compares 30,976 outputs and 30 whole epochs against the model, and every lane pops 33 AMs and delivers 33,045 samples in sequence. The leading lane's deskew FIFO reaches all 16 entries at 12 blocks of skew, while its elastic buffer holds at most 3 blocks, as the specification's margin of 16 blocks predicts.
+Each run lasts 41,920 core cycles from the release of ``rst_n``, of which every lane is aligned for 41,307 (``ppm_slow_late``) or 41,306 (``ppm_fast_late``). Each compares 30,976 outputs and 30 whole epochs against the model, and every lane pops 33 AMs and delivers 33,045 samples in sequence. The leading lane's deskew FIFO reaches all 16 entries at 12 blocks of skew, and no elastic buffer holds more than 3 of its 8 entries. The elastic buffer's fill counts blocks from the write to the read, including those whose write pointer is still crossing.
 
 ``make bench-lane-rate-bad`` puts lane 3 of ``ppm_fast_late`` 20 blocks behind lane 0, and separately gives lane 1 of ``ppm_slow_late`` one bad sync header on a data block at 20 us. The slip check fails on both, as it must::
 
@@ -75,7 +75,7 @@ A second extra bench runs the top's bench through ``reset``, ``lane_reset``, ``l
    :header-rows: 1
 
    * - Figure
-     - Before (r11 sign-off)
+     - Before (doc/verification.rst, with the fill episodes)
      - With the lane bench
    * - mutants, lane, all
      - 29 of 30
@@ -97,14 +97,14 @@ The tool records one catching run for each mutant, here always ``bf_lane_tb``. R
    105,control,caught,bf_lane_tb.rx_ppm=100,"rtl/bf_lane.sv:96: '~core_rst_n_sync' stuck at 0 in '~core_rst_n_sync & ~test_mode' ..."
    107,control,caught,bf_lane_tb.rx_ppm=100,"rtl/bf_lane.sv:96: '~test_mode' inverted, in the logic of core_por"
 
-``signoff run signoff/pinedale_bf.toml --only lock,design,bench,mutants,coverage -j 1 --out build/signoff/bench_top`` at 82890fc gave the same figures as before: mutants 27 of 30 and 17 of 20, lines 100% (780 of 780), branches 99.7% (315 of 316), and 13.1 s for the 12 runs. Its survivors in the lanes (a shadow weight reset to 1 and the deskew write pointer reset to 2, both in ``u_lane1``) stay, since the top's draw flattens the partitions and no extra bench of the lane runs in it.
+``signoff run signoff/pinedale_bf.toml --only lock,design,bench,mutants,coverage -j 1 --out build/signoff/bench_top`` at 5354ac8, whose sources for the top are those of 82890fc, gave the same figures as before: mutants 27 of 30 and 17 of 20, lines 100% (780 of 780), branches 99.7% (315 of 316), and 13.1 s for the 12 runs. Its survivors in the lanes (a shadow weight reset to 1 and the deskew write pointer reset to 2, both in ``u_lane1``) stay, since the top's draw flattens the partitions and no extra bench of the lane runs in it.
 
 The model's tests (``python3 -m pytest -q tests``, 30 passed) and ``python3 -m model.make_cases --check`` (12 case files match) pass.
 
 Not checked
 -----------
 
-* The sign-off rules keep a bench at the design's ports, with no hierarchical name and no ``bind``. The top's bench therefore still does not check the lane ports of ``u_lane0`` to ``u_lane3``. The lane bench checks one partition on its own, and counts for the lane's mutants and coverage but not at a release.
-* Extra benches are not run by ``gatesim``, so the lane bench has not been run on a netlist.
+* The sign-off rules keep a bench at the design's ports, with no hierarchical name and no ``bind``. The sign-off bench, which is what counts at a release, therefore still does not check the lane ports of ``u_lane0`` to ``u_lane3``. Both benches that do are extra benches, which count for the lane's mutants and coverage but not at a release.
+* Extra benches are not run by ``gatesim``, so neither has been run on a netlist.
 * The monitor reads the elastic buffer's binary pointers from both domains in the core clock, so its fill is the instantaneous count and not what the synchronized pointers show.
 * The monitor has not been run on the lane's netlist, where the nets that it reads no longer exist.
