@@ -248,3 +248,4 @@ clean-flow:
 -include scripts/ci.mk
 -include scripts/checks.mk
 -include scripts/reports.mk
+-include scripts/bench.mk

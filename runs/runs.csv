@@ -2,11 +2,11 @@ run,label,level,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 r01,first synthesis,bf_lane,synthesis,,,,,,2634.5,19571
 r02,first synthesis,pinedale_bf,synthesis,,,,,,2800.4,21254
 r03a,first lane placement,bf_lane,placed,129.7,0.0,59.5,0,,2851.4,19064
+r03b,lane with supply fix and test port budgets,bf_lane,placed,148.8,0.0,59.4,0,,2853.3,19097
 r04a,top rows cut at the lane halo,pinedale_bf,detailed placement failed (DPL-0004),,,,,,,
 r04b,top rows cut in two passes,pinedale_bf,detailed placement failed (DPL-0005),-1089.9,-18762.8,,,,,
 r05,lane view without clock tree paths,pinedale_bf,placed,19.0,0.0,54.8,,,3090.8,21393
 r06,CI after global placement,bf_lane,global placement (CI failed: supply pins),,,,0,,,
-r03b,lane with supply fix and test port budgets,bf_lane,placed,148.8,0.0,59.4,0,,2853.3,19097
 r07,top with test port budgets and SRAM derates,pinedale_bf,placed,69.0,0.0,35.8,141,,3090.7,21392
 r08a,lane routed,bf_lane,sign-off FAIL (electrical slack crossings sdc record),115.8,0.0,9.6,0,0,3107.5,21719
 r08b,lane with scan_en tree and shift hold margin,bf_lane,sign-off PASS,121.7,0.0,9.3,0,0,3211.8,22748
@@ -16,4 +16,5 @@ r11,lane at 58% with LVT clock buffers,bf_lane,sign-off PASS,153.8,0.0,8.3,0,0,3
 r12,top on propagated clock estimates with a scan H,pinedale_bf,sign-off FAIL (crossings ir electrical clocks),83.4,0.0,9.0,0,0,3595.0,27358
 r13,top with per-mode clocks held by case analysis,pinedale_bf,sign-off FAIL (ir pending row; open clocks electrical),90.1,0.0,16.3,0,0,3622.0,27720
 r14,top with the routed ECO,pinedale_bf,sign-off PASS,92.6,0.0,19.4,0,0,3656.8,28176
+r15,lane rate and skew figures and resets at the lane ports,both,bench mutants coverage gatesim PASS,,,,,,,
 r19,Gray buses of the placed partitions,pinedale_bf with four bf_lane,routed (flat sta),,,,,,,
