@@ -1,0 +1,390 @@
+PINEDALE-BF integration notes
+=============================
+
+PINEDALE-BF is delivered to the chip as one hard block, ``pinedale_bf``. It holds the four ``bf_lane`` partitions (``u_lane0`` to ``u_lane3``), the coefficient SRAM and the two station delay SRAMs, and it runs from one supply pair and three kinds of clock. These notes give what the chip needs to place, power, clock, constrain and test the block.
+
+The views are built by ``make -j 2 handoff`` from the signed-off databases and the sign-off run folders, into ``build/handoff/pinedale_bf`` and ``build/handoff/bf_lane``, and each folder has a ``MANIFEST.tsv`` with the size and SHA-256 of every file. The target stops if a database, GDS or lane view is not the one that its level's sign-off judged. The figures below come from the lane's sign-off run r11 and the top's run r14 (flow of commit 74fd267), and each names its run. They are gathered in one place each, so that a later run can refresh them: the clock insertion under Clocks, the scan chains under Scan, and every other result under Figures.
+
+Outline and placement
+---------------------
+
+The block is a rectangle of 448.848 x 114.750 um (51,505 um2), with its origin at the south-west corner. The lane inputs, the beam outputs, ``core_clk`` and ``rst_n`` are all on the south edge, which should therefore face the PHY lanes and the channelizer. The scan ports are on the west edge.
+
+Inside, the partitions sit in a row along the south edge, all R0, above a strip of 2.16 um that holds the lane input buffers. The top band north of them holds the alignment, tracker and coefficient SRAM at the centre, the crossbars and adder trees east of centre, and the station SRAMs at the east end. The macros are placed as follows (r14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Origin x, y (um)
+     - Size (um)
+   * - ``u_lane0``
+     - ``bf_lane``
+     - 1.296, 2.160
+     - 93.744 x 62.910
+   * - ``u_lane1``
+     - ``bf_lane``
+     - 105.408, 2.160
+     - 93.744 x 62.910
+   * - ``u_lane2``
+     - ``bf_lane``
+     - 209.520, 2.160
+     - 93.744 x 62.910
+   * - ``u_lane3``
+     - ``bf_lane``
+     - 313.632, 2.160
+     - 93.744 x 62.910
+   * - ``u_tracker/u_coeff_ram/u_sram``
+     - ``fakeram7_128x64``
+     - 224.640, 78.576
+     - 16.720 x 21.600
+   * - ``g_beam[0].u_beam/u_station_delay/u_station_ram/u_sram``
+     - ``fakeram_256x64``
+     - 403.056, 68.352
+     - 16.720 x 42.000
+   * - ``g_beam[1].u_beam/u_station_delay/u_station_ram/u_sram``
+     - ``fakeram_256x64``
+     - 428.544, 68.352
+     - 16.720 x 42.000
+
+Pins
+----
+
+Every signal pin is on the south or the west edge. The order, layer, centre and width of each are in the generated table ``doc/pin_order_pinedale_bf.rst``, which runs west to east along the south edge and then north to south on the west edge. ``doc/pin_order_bf_lane.rst`` gives the same for the partition, for reference only, since its pins are inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports, west to east
+     - Edge
+     - Layer
+     - Pitch (um)
+   * - lane 0, then lane 1: ``rx_clk{k}``, ``rx_valid{k}``, ``rx_header{k}``, ``rx_data{k}``, each below its partition
+     - south
+     - M5
+     - 0.96
+   * - ``core_clk``, ``rst_n``, in the channel between lanes 1 and 2
+     - south
+     - M5
+     - 0.96
+   * - lane 2, then lane 3, as above
+     - south
+     - M5
+     - 0.96
+   * - ``beam_valid``, ``beam_epoch``, ``beam_data``, below the east column
+     - south
+     - M5
+     - 0.48
+   * - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, south to north
+     - west
+     - M4
+     - about 1.08
+
+Each pin is a 0.024 um wide shape reaching 0.24 um into the die. The lane pins lie under their partition's own south pins, so each lane's bus leaves the block in the same order as it enters the partition.
+
+Supplies and layers
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use
+   * - M1 to M5
+     - partition signals and clocks, partition supply straps on M5
+   * - M1 to M7
+     - top signals, clocks on M4 to M7
+   * - M8, M9
+     - supply only
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.70 V nominal. Each is a set of 21 straps on M9, 1.6 um wide, running the full height of the core (y = 0.531 to 113.409 um) at a pitch of 21.6 um per rail. ``VSS`` straps start at x = 2.496 um and ``VDD`` straps at x = 5.696 um. The grid assumes that the chip feeds the block from bumps on a 40 um pitch per rail on M9, as in the floorplan of the specification. Since each rail has a strap every 21.6 um, every bump of such a grid has a strap of its rail within 10.8 um.
+
+The static IR drop is shared out as 2% at the top, 1% in each partition, and 3% summed per rail. Sign-off fed the grid over the block's own M9 pins, all along their length, and not from a model of the bump grid. The results under Figures are therefore the block's share only, and the chip's analysis with its own bump map must confirm them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period (ns)
+     - Source
+   * - ``core_clk``
+     - func
+     - 1.000
+     - chip PLL
+   * - ``rx_clk0`` to ``rx_clk3``
+     - func
+     - 2.424 (412.5 MHz +100 ppm)
+     - recovered clock of each PHY lane, asynchronous to the others and to the core
+   * - ``scan_clk``
+     - shift
+     - 10.0
+     - tester
+
+``scan_clk`` must be held low in func, and ``core_clk`` and ``rx_clk0`` to ``rx_clk3`` in shift, because the timing of each mode assumes it.
+
+The insertion below runs from each clock pin to every register clock pin of the block, partitions included. It is measured by ``flow/scripts/handoff_clocks.tcl`` on the hand-off netlists, SPEF and SDC, with the top read flat with its four partitions, as part of ``make handoff`` on r11 and r14 (``build/handoff/pinedale_bf/pinedale_bf_clocks.tsv``). Arrivals carry the SDC's 5% derates. Earliest is the least early arrival, mean the average of each register's midpoint between early and late, latest the greatest late arrival, and skew the spread of late arrivals. In shift the measurement releases the case analysis on ``scan_en``, because OpenSTA stops the clock at a clock gate whose test enable is held at 1, and ``test_mode`` still selects ``scan_clk`` at every root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - ``core_clk``
+     - SS
+     - 15,081
+     - 375.4
+     - 424.7
+     - 502.9
+     - 75.7
+   * - ``core_clk``
+     - TT
+     - 15,081
+     - 277.3
+     - 318.6
+     - 382.0
+     - 67.1
+   * - ``core_clk``
+     - FF
+     - 15,081
+     - 220.7
+     - 258.1
+     - 313.8
+     - 63.6
+   * - ``rx_clk{k}``, each
+     - SS
+     - 816
+     - 172.9
+     - 196.1
+     - 217.9
+     - 16.9
+   * - ``rx_clk{k}``, each
+     - TT
+     - 816
+     - 126.6
+     - 141.9
+     - 156.3
+     - 10.3
+   * - ``rx_clk{k}``, each
+     - FF
+     - 816
+     - 99.2
+     - 111.9
+     - 126.2
+     - 10.3
+   * - ``scan_clk``
+     - SS
+     - 18,345
+     - 490.6
+     - 572.6
+     - 684.8
+     - 127.4
+   * - ``scan_clk``
+     - TT
+     - 18,345
+     - 374.4
+     - 435.1
+     - 527.8
+     - 103.9
+   * - ``scan_clk``
+     - FF
+     - 18,345
+     - 305.6
+     - 355.3
+     - 434.7
+     - 87.5
+
+We suggest that the chip balances ``core_clk`` at the block's pin against the mean insertion. The ``beam_*`` budgets below count from the mean arrival at the block's registers, so a chip register that captures the beams sees that latency on the block's side. The ``rx_clk`` trees are short, because the lane inputs are timed against ``rx_clk{k}`` at the block's pin, and the PHY must launch each lane's data against its own clock. ``scan_clk`` is slow, and only the shift paths between the block and the tester depend on its insertion.
+
+Port budgets
+------------
+
+Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output into 10 fF. The budgets are the block's side of each transfer, as ``doc/constraints.rst`` derives them. "Mean" counts from the block's mean ``core_clk`` or ``scan_clk`` arrival, and "pin" from the clock at the block's pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Max (ps)
+     - Min (ps)
+     - Counted from
+   * - ``rx_valid{k}``, ``rx_header{k}``, ``rx_data{k}``
+     - func
+     - ``rx_clk{k}``
+     - 1100, input
+     - 300, input
+     - pin
+   * - ``beam_valid``, ``beam_epoch``, ``beam_data``
+     - func
+     - ``core_clk``
+     - 500, output
+     - 0, output
+     - mean
+   * - ``rst_n``
+     - func, shift
+     - ``core_clk``, ``scan_clk``
+     - 800 to the first synchronizer stage
+     - no hold check
+     - pin
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - ``scan_clk``
+     - 3000, input and output
+     - 0
+     - mean
+   * - functional inputs
+     - shift
+     - ``scan_clk``
+     - 5000, input
+     - 5000, input
+     - mean
+   * - functional outputs
+     - shift
+     - ``scan_clk``
+     - 100, output
+     - 0, output
+     - mean
+   * - ``scan_in``, ``scan_out``, ``scan_clk``
+     - func
+     - the chain's clock
+     - 100
+     - 0
+     - pin (rx chains), mean (core chains)
+
+``test_mode`` and ``scan_en`` are static in each mode and carry case analysis, not delays.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. Each clock domain of each level synchronizes it with two flops and resets its registers synchronously, since the ASAP7 scan flops have no asynchronous reset. The chip should therefore hold ``rst_n`` low while every clock runs, for at least three cycles of the slowest clock (``rx_clk``, 2.424 ns) so that every domain is reset. Each domain leaves reset two of its own clock edges after ``rst_n`` rises, and the domains may leave reset in any order. ``test_mode`` high holds every domain out of reset, so the scan chains control every flop in test.
+
+Scan
+----
+
+There are ten chains, one a clock domain, each from ``scan_in[n]`` to ``scan_out[n]``. They shift on ``scan_clk`` with ``test_mode`` = 1, which selects ``scan_clk`` at every clock root, and ``scan_en`` = 1, which selects SI at every scan flop and enables every clock gate. The lengths are those of the flow's chain stitching on the signed-off databases (``5_scan_chains.log`` of r11 and r14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Flops
+   * - 0, 2, 4, 6
+     - ``rx_clk`` of lane 0, 1, 2, 3
+     - 816 each
+   * - 1, 3, 5, 7
+     - ``core_clk`` of lane 0, 1, 2, 3
+     - 2,851 each
+   * - 8
+     - top, west half
+     - 1,837
+   * - 9
+     - top, east half
+     - 1,837
+
+The longest chain takes 2,851 shifts, 28.5 us at 10 ns. Only shift is timed. Capture with ``test_mode`` = 1 and ``scan_en`` = 0 has no mode of its own in the SDC.
+
+Keep-outs
+---------
+
+The LEF abstract blocks M1 to M9 over the block, so the chip must not route across it, and it reaches the pins from outside the south and west edges. The blockage is drawn over the occupied area only, from the origin to 447.552 x 113.423 um, which leaves 1.296 um along the east edge and 1.327 um along the north edge open in the abstract. We advise the chip to treat the whole outline as blocked. Inside the block, the SRAMs have halos of 2.16 um and the partitions of 0.54 um.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/handoff/pinedale_bf``
+     - For
+   * - ``pinedale_bf.odb``
+     - the signed-off OpenROAD database, for chip assembly in OpenROAD
+   * - ``pinedale_bf.gds``
+     - the layout, with the partitions' GDS merged in. The SRAMs are black boxes, because the kit's fakerams have no layout.
+   * - ``pinedale_bf.lef``
+     - the abstract, for chip placement and routing
+   * - ``pinedale_bf_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models at SS 0.63 V 100 C, TT and FF, from ``write_timing_model`` in one session a corner, for chip timing with the block as a cell
+   * - ``pinedale_bf.v``
+     - the gate netlist, for chip simulation and flat timing with the partitions' netlist. Its fill and tap cells have no Liberty view and link as black boxes.
+   * - ``pinedale_bf_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the top's parasitics as sign-off extracted them, for flat timing
+   * - ``pinedale_bf_func.sdc``, ``_shift.sdc``
+     - the block's constraints of each mode as plain SDC, evaluated on the signed-off database at SS, FF and TT together and read back clean by ``sta``, for flat timing of the block
+   * - ``pinedale_bf_pins.csv``
+     - the pin order, as in ``doc/pin_order_pinedale_bf.rst``
+   * - ``pinedale_bf_clocks.tsv``
+     - the clock insertion of the table above
+   * - ``MANIFEST.tsv``
+     - size and SHA-256 of each file
+
+``build/handoff/bf_lane`` holds the same set for the partition, which flat timing of the block needs (its netlist and SPEF). Its LEF and Liberty views are copies of those that the top was built and signed off on. ``make handoff`` also checks that each level's LEF and Liberty views agree on every pin's name and direction, and ``make handoff-bad`` shows each hand-off check failing on a bad input in ``tests/cases``.
+
+Estimates
+---------
+
+These figures rest on estimates and are less certain than the rest:
+
+* The SRAMs have typical views only. Every path and every power figure that touches them is an estimate. The SDC derates their cell delays by 10% each way, and sign-off takes 3 mW for each ``fakeram_256x64`` and 1.5 mW for the ``fakeram7_128x64``.
+* The kit's extraction rules have one RC corner, so the SPEF of SS, TT and FF are the same file, and the corners differ only in their cells.
+* The static IR drop comes from the block's own supply pins, not a bump model.
+* The clock tree arcs of the top's Liberty views are not the block's insertion. Their ``rx_clk{k}`` arcs read 0.1 ps, far below the insertion in the table above, so the clocks are balanced from that table and not from the views.
+
+Known weaknesses
+----------------
+
+* Flat timing across both levels (``make check-flat`` on r11 and r14) misses hold in shift at FF by 0.1 ps, on a path from ``u_lane1/tap_sum[19]`` into the top. The top's own sign-off on the lane views reads +19.4 ps on that path, so the lane views leave about 20 ps of it out. The item stands in ``signoff/pending``, and the design is not yet signed off as a whole.
+* ``make signoff`` has not been run in one piece from a clean checkout. Its parts were run on the flow of 74fd267.
+* A single invalid header on a data block while a lane is locked drops the block, and that lane runs two samples off the others until the next expected alignment marker. Up to one epoch of output can be wrong while ``beam_valid`` is high.
+* The bench does not run scan mode. ``make check-scan`` shifts every chain of both netlists instead, and capture is not timed.
+* The bench does not reach the 64-cycle hunt timeout of the lane alignment.
+* The block holds 117,980 placed cells against the planned 109,000.
+* The top's Liberty views list ``VDD`` and ``VSS`` as plain input pins, not as supply pins, and give the cell area of the top's own cells, not the outline.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - sign-off verdict, ``bf_lane``
+     - SIGNOFF PASS
+     - r11
+   * - sign-off verdict, ``pinedale_bf``
+     - SIGNOFF PASS
+     - r14
+   * - setup slack, func at SS (block, on the lane views)
+     - +92.6 ps
+     - r14
+   * - hold slack at FF, func and shift (block, on the lane views)
+     - +20.6 ps, +19.4 ps
+     - r14
+   * - static IR drop, top, ``VDD`` and ``VSS``
+     - 1.65% (11.6 mV), 1.43%
+     - r14
+   * - static IR drop, partition, ``VDD`` and ``VSS``
+     - 0.22%, 0.24%
+     - r11
+   * - static IR drop, summed (top and partition, worst rail of each)
+     - 1.89%
+     - ``make check-targets`` on r11 and r14
+   * - power of the block on the workload activity
+     - 57.3 mW, of which 46.1 mW in the partitions and SRAMs
+     - r14
+   * - power of one partition on the workload activity
+     - 7.5 mW
+     - r11
