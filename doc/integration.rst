@@ -350,6 +350,7 @@ Known weaknesses
 * The bench does not run scan mode. ``make check-scan`` shifts every chain of both netlists instead, and capture is not timed.
 * The bench does not reach the 64-cycle hunt timeout of the lane alignment.
 * The block holds 117,980 placed cells against the planned 109,000.
+* In a flat read of the block with its partitions, the top SDC's bound on ``u_lane*/rst_n`` names hierarchical pins, which sta ignores with a warning. ``scripts/flat_timing.tcl`` puts the same bound on the partitions' first reset synchronizer stages instead.
 * The top's Liberty views list ``VDD`` and ``VSS`` as plain input pins, not as supply pins, and give the cell area of the top's own cells, not the outline.
 
 Figures
