@@ -3,7 +3,7 @@ PINEDALE-BF integration notes
 
 PINEDALE-BF is delivered to the chip as one hard block, ``pinedale_bf``. It holds the four ``bf_lane`` partitions (``u_lane0`` to ``u_lane3``), the coefficient SRAM and the two station delay SRAMs, and it runs from one supply pair and three kinds of clock. These notes give what the chip needs to place, power, clock, constrain and test the block.
 
-The views are built by ``make -j 2 handoff`` from the signed-off databases and the sign-off run folders, into ``build/handoff/pinedale_bf`` and ``build/handoff/bf_lane``, and each folder has a ``MANIFEST.tsv`` with the size and SHA-256 of every file. The target stops if a database, GDS or lane view is not the one that its level's sign-off judged. The figures below come from the lane's sign-off run r11 and the top's run r14 (flow of commit 74fd267), and each names its run. They are gathered in one place each, so that a later run can refresh them: the clock insertion under Clocks, the scan chains under Scan, and every other result under Figures.
+The views are built by ``make -j 2 handoff`` from the signed-off databases and the sign-off run folders, into ``build/handoff/pinedale_bf`` and ``build/handoff/bf_lane``, and each folder has a ``MANIFEST.tsv`` with the size and SHA-256 of every file. The target stops if a database, GDS or lane view is not the one that its level's sign-off judged. The figures below come from the lane's sign-off run r11 and the top's run r14 (flow of commit 74fd267), and each names its run. Each figure is given once, so that a later run can refresh it in one place. The layout is under Outline and Supplies, the clock insertion under Clocks, the scan chains under Scan, and every other result under Figures.
 
 Outline and placement
 ---------------------
@@ -98,7 +98,7 @@ Supplies and layers
    * - M8, M9
      - supply only
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 0.70 V nominal. Each is a set of 21 straps on M9, 1.6 um wide, running the full height of the core (y = 0.531 to 113.409 um) at a pitch of 21.6 um per rail. ``VSS`` straps start at x = 2.496 um and ``VDD`` straps at x = 5.696 um. The grid assumes that the chip feeds the block from bumps on a 40 um pitch per rail on M9, as in the floorplan of the specification. Since each rail has a strap every 21.6 um, every bump of such a grid has a strap of its rail within 10.8 um.
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.70 V nominal. In r14 each is a set of 21 straps on M9, 1.6 um wide, running the full height of the core (y = 0.531 to 113.409 um) at a pitch of 21.6 um per rail. ``VSS`` straps start at x = 2.496 um and ``VDD`` straps at x = 5.696 um. The grid assumes that the chip feeds the block from bumps on a 40 um pitch per rail on M9, as in the floorplan of the specification. Since each rail has a strap every 21.6 um, every bump of such a grid has a strap of its rail within 10.8 um.
 
 The static IR drop is shared out as 2% at the top, 1% in each partition, and 3% summed per rail. Sign-off fed the grid over the block's own M9 pins, all along their length, and not from a model of the bump grid. The results under Figures are therefore the block's share only, and the chip's analysis with its own bump map must confirm them.
 
