@@ -321,7 +321,7 @@ Views
    * - ``pinedale_bf_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - the top's parasitics as sign-off extracted them, for flat timing
    * - ``pinedale_bf_func.sdc``, ``_shift.sdc``
-     - the block's constraints of each mode as plain SDC, evaluated on the signed-off database at SS, FF and TT together and read back clean by ``sta``, for flat timing of the block
+     - the block's constraints of each mode as plain SDC, read back clean by ``sta``, for flat timing of the block. They are evaluated on the signed-off database at SS, FF and TT together, so the budgets that count from the mean arrival share one reference register at every corner, where sign-off chose one at each corner.
    * - ``pinedale_bf_pins.csv``
      - the pin order, as in ``doc/pin_order_pinedale_bf.rst``
    * - ``pinedale_bf_clocks.tsv``

@@ -1,6 +1,6 @@
 # READ BACK
-# The hand-off SDC on the hand-off netlist, in plain sta with no project file. Any warning fails
-# the check, and the make target greps the log for them.
+# The hand-off SDC on the hand-off netlist, in plain sta with no project file. The make target
+# fails on any warning after the marker line, so the netlist's black boxes do not count.
 set platform $::env(PLATFORM_DIR)
 suppress_msg 1212
 set sdc $::env(HANDOFF_SDC)
