@@ -249,3 +249,4 @@ clean-flow:
 -include scripts/checks.mk
 -include scripts/reports.mk
 -include scripts/bench.mk
+-include scripts/handoff.mk
