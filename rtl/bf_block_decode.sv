@@ -6,6 +6,7 @@ module bf_block_decode
   input  logic        rst,
   input  logic        in_valid,
   input  logic        in_control,
+  input  logic        in_error,
   input  logic [63:0] in_data,
   output logic        out_valid,
   output logic [1:0]  out_kind,
@@ -28,7 +29,9 @@ module bf_block_decode
 
   // The control payload stays in place (type byte in bits 7 to 0) and is shifted at the read side.
   always_ff @(posedge clk) begin
-    if (!in_control) begin
+    if (in_error) begin
+      out_kind <= KIND_ERROR;
+    end else if (!in_control) begin
       out_kind <= KIND_DATA;
     end else if (is_am) begin
       out_kind <= KIND_AM;

@@ -9,7 +9,8 @@ module bf_block_lock
   input  logic       overflow,     // elastic buffer refused a block
   output logic       locked,
   output logic       out_valid,
-  output logic       out_control
+  output logic       out_control,
+  output logic       out_error     // invalid header, passed on in place of the block
 );
 
   logic       header_ok;
@@ -50,16 +51,19 @@ module bf_block_lock
   end
 
   // BLOCK PASS
+  // A block with an invalid header is passed on as an error rather than dropped, so that
+  // the core half sees the lost slot in sequence with the blocks around it.
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= in_valid & header_ok & locked;
+      out_valid <= in_valid & locked;
     end
   end
 
   always_ff @(posedge clk) begin
     out_control <= in_header == HDR_CTRL;
+    out_error <= ~header_ok;
   end
 
 endmodule

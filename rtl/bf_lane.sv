@@ -140,6 +140,7 @@ module bf_lane
   logic        rx_locked;
   logic        lock_valid;
   logic        lock_control;
+  logic        lock_error;
   logic [63:0] descrambled;
   logic        eb_overflow;
 
@@ -151,7 +152,8 @@ module bf_lane
     .overflow    (eb_overflow),
     .locked      (rx_locked),
     .out_valid   (lock_valid),
-    .out_control (lock_control)
+    .out_control (lock_control),
+    .out_error   (lock_error)
   );
 
   bf_descrambler u_descrambler (
@@ -171,6 +173,7 @@ module bf_lane
     .rst         (rx_rst),
     .in_valid    (lock_valid),
     .in_control  (lock_control),
+    .in_error    (lock_error),
     .in_data     (descrambled),
     .out_valid   (decode_valid),
     .out_kind    (decode_kind),
@@ -227,7 +230,7 @@ module bf_lane
   bf_deskew_fifo u_dsk (
     .clk         (core_root),
     .rst         (core_rst),
-    .in_valid    (eb_valid & (eb_kind != KIND_CONFIG)),
+    .in_valid    (eb_valid & ((eb_kind == KIND_DATA) | (eb_kind == KIND_AM))),
     .in_am       (eb_kind == KIND_AM),
     .in_payload  (eb_payload),
     .room        (dsk_room),
@@ -244,7 +247,12 @@ module bf_lane
   );
 
   // STATUS AND CONTROL OUTPUT REGISTERS
+  // An error block read from the elastic buffer drops lane_locked for one cycle, which the
+  // top takes as an alignment error before any later block of the lane can be popped.
   logic locked_sync;
+  logic eb_error;
+
+  assign eb_error = eb_valid & (eb_kind == KIND_ERROR);
 
   bf_sync u_locked_sync (
     .clk (core_root),
@@ -259,10 +267,10 @@ module bf_lane
       dsk_head_am <= 1'b0;
       ctl_valid <= 1'b0;
     end else begin
-      lane_locked <= locked_sync;
+      lane_locked <= locked_sync & ~eb_error;
       dsk_level <= fifo_level;
       dsk_head_am <= fifo_head_am;
-      ctl_valid <= eb_valid & (eb_kind != KIND_DATA);
+      ctl_valid <= eb_valid & ((eb_kind == KIND_AM) | (eb_kind == KIND_CONFIG));
     end
   end
 

@@ -24,6 +24,7 @@ package bf_pkg;
   parameter logic [1:0] KIND_DATA = 2'd0;
   parameter logic [1:0] KIND_AM = 2'd1;
   parameter logic [1:0] KIND_CONFIG = 2'd2;
+  parameter logic [1:0] KIND_ERROR = 2'd3;       // invalid sync header while locked
 
   // CONFIGURATION PACKETS
   parameter logic [7:0] PKT_POINTING = 8'h01;
