@@ -1,6 +1,6 @@
 from .coding import MASK32, crc32 as crc, lane_reset_words, pointing_words
 from .datapath import ELEMENTS, Beam, mix32, straight_slots
-from .scenario import Lane, Scenario
+from .scenario import TARGET_AM, TARGET_DATA, TARGET_IDLE, Lane, Scenario
 from .tracker import D_FRACTION_BITS, D_MAX, RATE_MAX, RATE_MIN, RATE_SHIFT, Pair, clamp
 
 MU_UNIT = 1 << (D_FRACTION_BITS - 8)     # one step of mu in d
@@ -304,5 +304,39 @@ def wrap():
     return run
 
 
+def header_run(name, seed, target, phases, lanes):
+    """One invalid header on every lane, 00 and 11 each, seven epochs apart, so that the
+    epoch ahead of each is compared whole and the lanes are aligned when it arrives."""
+    run = Scenario(name, first_epoch=0x100 * seed % 0x10000, epochs=70, seed=0x5EED0100 + seed, lanes=lanes)
+    numbers = Numbers(0x100 + seed)
+    beams = [Beam(straight_slots(seed % 16), 3 * seed, mixed_pairs(numbers, 1)),
+             Beam(slots([9, 2, 15, 4, 11, 6, 13, 0, 7, 14, 1, 8, 3, 10, 5, 12], disabled=(6,)), 200 + seed,
+                  mixed_pairs(numbers, 2))]
+    run.point(beams, 12, run.at(10, 0.5), "on_time")
+    for index, phase in enumerate(phases):
+        lane = (0, 1, 2, 3, 3, 2, 1, 0)[index]
+        header = 0b00 if index % 2 == 0 else 0b11
+        run.bad_header(lane, run.at(14 + 7 * index, phase), target, header)
+    return run
+
+
+def header_data():
+    return header_run("header_data", 1, TARGET_DATA, (0.02, 0.97, 0.3, 0.55, 0.8, 0.12, 0.995, 0.45), [
+        Lane(ppm=-100, skew=12, phase_ps=137), Lane(ppm=0, skew=0, phase_ps=750),
+        Lane(ppm=50, skew=5, gap_every=3, phase_ps=1363), Lane(ppm=100, skew=9, phase_ps=1976)])
+
+
+def header_idle():
+    return header_run("header_idle", 2, TARGET_IDLE, (0.5, 0.03, 0.9, 0.25, 0.97, 0.7, 0.4, 0.15), [
+        Lane(ppm=100, skew=0, phase_ps=1976), Lane(ppm=0, skew=4, gap_every=5, phase_ps=137),
+        Lane(ppm=-50, skew=8, phase_ps=750), Lane(ppm=-100, skew=12, phase_ps=1363)])
+
+
+def header_am():
+    return header_run("header_am", 3, TARGET_AM, (0.9, 0.95, 0.99, 0.92, 0.97, 0.93, 0.98, 0.91), [
+        Lane(skew=2, phase_ps=137), Lane(ppm=-100, skew=12, phase_ps=750),
+        Lane(ppm=100, skew=0, gap_every=4, phase_ps=1363), Lane(skew=6, phase_ps=1976)])
+
+
 RUNS = [workload, ppm_slow_late, ppm_fast_late, latency, lane_reset, reset, lock_loss, config_pending, config_drop,
-        apply_unaligned, wrap, lane_faults]
+        apply_unaligned, wrap, lane_faults, header_data, header_idle, header_am]

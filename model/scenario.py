@@ -19,6 +19,7 @@ SLOT_PS = 2_424.2424              # lane slot at 412.5 MHz
 BLOCK_PS = 2_500                  # two samples at 800 MSa/s
 IDLE_SPACING = 33                 # slots from one idle block to the next at 0 ppm
 FILL_HOLD = 12                    # slots for the front end, pop loop and pointer crossing
+HEADER_REACH_PS = 200_000         # event time to the targeted block, at most 66 slots
 
 # CASE FILE LAYOUT, 64-BIT WORDS
 EVENT_BASE = 0x040
@@ -49,6 +50,13 @@ EVENT_BAD_SPREAD = 5
 EVENT_OUTAGE = 6
 EVENT_DIRTY_IDLES = 7
 EVENT_FILL = 8
+EVENT_BAD_HEADER = 9
+
+# BLOCKS AN INVALID HEADER CAN HIT
+TARGET_DATA = 1
+TARGET_IDLE = 2
+TARGET_AM = 3
+TARGET_NAMES = {TARGET_DATA: "data", TARGET_IDLE: "idle", TARGET_AM: "AM"}
 
 # HEADER FLAGS
 RUN_SCAN_CLOCK = 1
@@ -85,7 +93,7 @@ class Packet:
 class Disruption:
     time_ps: int
     until_ps: int
-    kind: str                     # "align" or "reset"
+    kind: str                     # "align", "header" or "reset"
     lanes: tuple = (0, 1, 2, 3)
     note: str = ""
     packet: object = None
@@ -237,10 +245,12 @@ class Scenario:
 
     def bad_idle(self, time_ps, cycles=15, note="pause and bad idle header"):
         """Every lane holds rx_valid low for some cycles and then sends one idle block with
-        a bad header. One bad header in a window must not unlock a lane, and the idle block
-        carries no sample, so the output runs on."""
+        a bad header. One bad header in a window must not unlock a lane, but the slot's kind
+        is unknown, so every lane raises an alignment error and the lanes realign."""
         for lane in range(4):
             self.events.append((EVENT_BAD_IDLE, lane, time_ps, cycles))
+        self.disruptions.append(Disruption(time_ps, time_ps + HEADER_REACH_PS, "header", (0, 1, 2, 3), note, None,
+                                           time_ps, time_ps + HEADER_REACH_PS))
         self.notes.append(f"{note}: every lane, {cycles} cycles from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)}")
 
     def overflow(self, lane, time_ps, cycles, note="elastic buffer overflow"):
@@ -267,6 +277,22 @@ class Scenario:
             raise ScheduleError(f"{self.name}: {note} must pause lane {lane} before the others return and until the pops are back")
         self.events.append((EVENT_FILL, lane, time_ps, cycles, lead))
         self.notes.append(f"{note}: every lane paused for {cycles} cycles from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)}, lane {lane} {lead} cycles later")
+
+    def bad_header(self, lane, time_ps, target, header, note="invalid header"):
+        """One invalid sync header on the lane's first block of the target kind from time_ps.
+        The lane stays locked, but the kind of the slot is lost, so the alignment must fail
+        before any later block of the lane is popped. An AM is hit at the next epoch start."""
+        if header not in (0b00, 0b11) or target not in TARGET_NAMES:
+            raise ScheduleError(f"{self.name}: {note} needs header 00 or 11 on a data, idle or AM block")
+        block_ps = time_ps
+        if target == TARGET_AM:
+            block_ps = self.at(self.epoch_of(time_ps) + 1)
+            if block_ps - time_ps > HEADER_REACH_PS:
+                raise ScheduleError(f"{self.name}: {note} starts too long before its AM")
+        self.events.append((EVENT_BAD_HEADER, lane, time_ps, target << 8 | header))
+        self.disruptions.append(Disruption(block_ps, block_ps + HEADER_REACH_PS, "header", (lane,), note, None,
+                                           block_ps, block_ps + HEADER_REACH_PS))
+        self.notes.append(f"{note}: header {header:02b} on lane {lane}'s next {TARGET_NAMES[target]} block from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)}")
 
     def outage(self, lane, time_ps, cycles, note="link outage"):
         """rx_valid low for some cycles, and the blocks due meanwhile are lost, so the lane
@@ -322,9 +348,10 @@ class Scenario:
     # EXPECTATIONS
     def required(self):
         epochs = set(range(self.required_from, self.epochs))
+        reach = {"header": 4, "align": 5, "reset": 9}
         for disruption in self.disruptions:
             low = self.epoch_of(disruption.time_ps - 300_000)
-            high = self.epoch_of(disruption.settle_ps or disruption.time_ps) + (5 if disruption.kind == "align" else 9)
+            high = self.epoch_of(disruption.settle_ps or disruption.time_ps) + reach[disruption.kind]
             epochs -= set(range(low, high + 1))
         return epochs
 
@@ -341,14 +368,19 @@ class Scenario:
         """Epochs in which beam_valid cannot be high yet.
 
         A release needs every lane locked and then an AM, and beam_valid rises
-        two epochs after the release epoch at the earliest."""
+        two epochs after the release epoch at the earliest. After an invalid header
+        the lanes stay locked, and the next AM is the first that can release."""
         def first_release(relock_ps):
             return -((self.t0 + 10_000 - relock_ps - LOCK_PS) // EPOCH_PS)
 
         start = max(max(lane.start_ps for lane in self.lanes), RESET_RELEASE_PS)
         epochs = set(range(0, first_release(start) + 2))
         for disruption in self.disruptions:
-            epochs |= set(range(self.epoch_of(disruption.time_ps) + 1, first_release(disruption.relock_ps) + 2))
+            if disruption.kind == "header":
+                release = self.epoch_of(disruption.time_ps) + 1
+            else:
+                release = first_release(disruption.relock_ps)
+            epochs |= set(range(self.epoch_of(disruption.time_ps) + 1, release + 2))
         return epochs
 
     def datapath(self):

@@ -34,6 +34,10 @@ module pinedale_bf_tb;
   localparam int EVENT_OUTAGE = 6;
   localparam int EVENT_DIRTY_IDLES = 7;
   localparam int EVENT_FILL = 8;
+  localparam int EVENT_BAD_HEADER = 9;
+  localparam int TARGET_DATA = 1;
+  localparam int TARGET_IDLE = 2;
+  localparam int TARGET_AM = 3;
 
   // TIMING, PS
   localparam longint EPOCH_PS = 1280000;
@@ -141,6 +145,18 @@ module pinedale_bf_tb;
   longint      gaps_sent [4];
   longint      block_edge_ps [4][1024];   // rx_clk edge that registered data block m, at m mod 1024
   longint      block_tag [4][1024];
+  int          header_target [4];         // kind of the next block to get an invalid header
+  logic [1:0]  header_value [4];
+
+  // HEADER GUARDS
+  // After an invalid header on a lane, no output of the stream that was running may carry a
+  // sample from the hit slot on. The guard ends when beam_valid rises on a new stream.
+  bit          guard_armed [4];
+  longint      guard_index [4];
+  longint      guard_ps [4];
+  int          guard_stream [4];
+  int          stream;
+  longint      last_valid_ps;
 
   // LOCK MODEL
   // Windows of 64 valid blocks follow the locking header back to back, as in clause 49.
@@ -450,6 +466,22 @@ module pinedale_bf_tb;
         if (valid && header == HDR_CTRL && payload[7:0] == TYPE_IDLE && t < dirty_until_ps[k])
           header = t[12] ? 2'b00 : 2'b11;
 
+        if (valid && header_target[k] != 0
+            && (header_target[k] == TARGET_DATA ? header == HDR_DATA
+                : header == HDR_CTRL && payload[7:0] == (header_target[k] == TARGET_AM ? TYPE_AM : TYPE_IDLE))) begin
+          guard_index[k] = 2 * (header == HDR_DATA ? block - 1 : block);
+          $display("lane %0d: header %b on a %s block at %0.3f ns, samples from %0d on",
+                   k, header_value[k], header_target[k] == TARGET_DATA ? "data" : header_target[k] == TARGET_AM ? "AM" : "idle",
+                   $realtime, guard_index[k]);
+          if (!model_locked[k] || t - last_valid_ps > 100000)
+            fail($sformatf("lane %0d: invalid header sent while the lane is unlocked or beam_valid is low", k));
+          header = header_value[k];
+          header_target[k] = 0;
+          guard_armed[k] = 1'b1;
+          guard_ps[k] = t;
+          guard_stream[k] = stream;
+        end
+
         slots_sent[k]++;
         if (header == HDR_DATA)
           data_sent[k]++;
@@ -498,6 +530,9 @@ module pinedale_bf_tb;
       fill_cycles[k] = 0;
       dirty_until_ps[k] = 0;
       bad_idle_left[k] = 0;
+      header_target[k] = 0;
+      header_value[k] = 2'b00;
+      guard_armed[k] = 1'b0;
       spread_left[k] = 0;
       spread_bad[k] = 1'b0;
       slots_sent[k] = 0;
@@ -553,6 +588,9 @@ module pinedale_bf_tb;
             gap_left[other] = int'(argument);
           end
         end
+      end else if (kind == EVENT_BAD_HEADER) begin
+        header_target[lane] = int'(argument[15:8]);
+        header_value[lane] = argument[1:0];
       end else if (kind == EVENT_BAD_SPREAD) begin
         $display("every lane: an idle block in every second slot from %0.3f ns, %0d with bad headers on lane %0d",
                  $realtime, argument, lane);
@@ -645,6 +683,7 @@ module pinedale_bf_tb;
     end
 
     valid_total++;
+    last_valid_ps = launch_ps;
     for (int k = 0; k < 4; k++) begin
       if (launch_ps >= quiet_from_ps[k] && launch_ps < quiet_until_ps[k]) begin
         fail($sformatf("beam_valid high %0d ps after the bound for lane %0d's lock loss", launch_ps - quiet_from_ps[k], k));
@@ -668,8 +707,15 @@ module pinedale_bf_tb;
       end
       if (in_epoch && offset > epoch_offset + 1)
         $display("beam_valid fell after %0d outputs of epoch %s", epoch_count, epoch_name(epoch_offset));
-      if (!in_epoch || offset > epoch_offset + 1)
+      if (!in_epoch || offset > epoch_offset + 1) begin
         $display("beam_valid rose with epoch %s at %0.3f ns", epoch_name(offset), $realtime);
+        stream++;
+        for (int k = 0; k < 4; k++) begin
+          if (guard_armed[k])
+            $display("lane %0d: beam_valid back %0d cycles after the invalid header", k, (launch_ps - guard_ps[k]) / period_ps);
+          guard_armed[k] = 1'b0;
+        end
+      end
       if (offset >= epochs) begin
         fail($sformatf("epoch %s is past the end of the run", epoch_name(offset)));
         return;
@@ -695,6 +741,13 @@ module pinedale_bf_tb;
       end
       if (epoch_count >= 1024) begin
         fail($sformatf("more than 1,024 outputs in epoch %s", epoch_name(epoch_offset)));
+        return;
+      end
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      if (guard_armed[k] && guard_stream[k] == stream && longint'(epoch_offset) * 1024 + longint'(epoch_count) >= guard_index[k]) begin
+        fail($sformatf("output %0d of epoch %s is valid after the invalid header on lane %0d", epoch_count, epoch_name(epoch_offset), k));
         return;
       end
     end
@@ -779,6 +832,8 @@ module pinedale_bf_tb;
     epoch_offset = 0;
     epoch_count = 0;
     valid_total = 0;
+    last_valid_ps = -1000000000;
+    stream = 0;
     compared_epochs = 0;
     chunks_compared = 0;
     latency_max = -1000;

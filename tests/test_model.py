@@ -10,9 +10,10 @@ from model.coding import (
     data_payload, decode_payload, idle_payload, lane_reset_words, pointing_words,
 )
 from model.datapath import Beam, Datapath, fractional_delay, sample, straight_slots, tree_word
-from model.runs import MU_UNIT, SIDEREAL_RATE, Numbers, crossing, mixed_pairs
+from model.runs import MU_UNIT, SIDEREAL_RATE, Numbers, crossing, header_am, header_data, header_idle, mixed_pairs
 from model.scenario import (
-    EVENT_BAD_IDLE, EVENT_BAD_SPREAD, EVENT_DIRTY_IDLES, EVENT_FILL, EVENT_OUTAGE, Lane, Scenario, ScheduleError,
+    EVENT_BAD_HEADER, EVENT_BAD_IDLE, EVENT_BAD_SPREAD, EVENT_DIRTY_IDLES, EVENT_FILL, EVENT_OUTAGE, TARGET_AM,
+    TARGET_DATA, TARGET_IDLE, Lane, Scenario, ScheduleError,
 )
 from model.tracker import D_MAX, RATE_MAX, RATE_MIN, Pair, from_physical
 
@@ -251,11 +252,62 @@ def test_overflow_waits_for_the_silent_lane():
         run.overflow(1, run.at(20, 0.3), 16)
 
 
-def test_bad_idle_leaves_every_epoch_required():
+def test_bad_idle_realigns_every_lane():
     run = Scenario("bad_idle", first_epoch=3, epochs=20, seed=1)
     run.bad_idle(run.at(13, 0.3))
     assert [event[0] for event in run.events] == [EVENT_BAD_IDLE] * 4
-    assert run.required() == set(range(8, 20))
+    assert run.disruptions[0].lanes == (0, 1, 2, 3)
+    assert run.required() == set(range(8, 13)) | set(range(18, 20))
+    assert 13 in run.incomplete() and {14, 15} <= run.forbidden()
+
+
+# INVALID HEADERS WHILE LOCKED
+@pytest.mark.parametrize("phase, last_open", [(0.3, 17), (0.9, 18)])
+def test_bad_data_header_bounds(phase, last_open):
+    run = Scenario("header", first_epoch=3, epochs=30, seed=1)
+    run.bad_header(2, run.at(13, phase), TARGET_DATA, 0b11)
+    assert run.events == [(EVENT_BAD_HEADER, 2, run.at(13, phase), TARGET_DATA << 8 | 0b11)]
+    # The lanes stay locked, so the AM of epoch 14 can release and beam_valid can rise at 16.
+    assert {14, 15} <= run.forbidden() and 16 not in run.forbidden()
+    assert 12 in run.required() and last_open + 1 in run.required()
+    assert not set(range(13, last_open + 1)) & run.required()
+    assert (13 in run.incomplete()) == (phase < 0.5)
+
+
+def test_bad_am_header_hits_the_next_epoch():
+    run = Scenario("header", first_epoch=3, epochs=30, seed=1)
+    run.bad_header(1, run.at(13, 0.95), TARGET_AM, 0b00)
+    disruption = run.disruptions[0]
+    assert disruption.time_ps == run.at(14) and disruption.kind == "header"
+    assert 14 in run.incomplete() and 13 not in run.incomplete()
+    assert {15, 16} <= run.forbidden() and 19 in run.required() and 18 not in run.required()
+    with pytest.raises(ScheduleError):
+        run.bad_header(1, run.at(20, 0.5), TARGET_AM, 0b00)
+
+
+def test_bad_header_needs_an_invalid_header():
+    run = Scenario("header", first_epoch=3, epochs=30, seed=1)
+    for header in (0b01, 0b10):
+        with pytest.raises(ScheduleError):
+            run.bad_header(0, run.at(13, 0.5), TARGET_IDLE, header)
+    with pytest.raises(ScheduleError):
+        run.bad_header(0, run.at(13, 0.5), 0, 0b00)
+
+
+@pytest.mark.parametrize("factory, target", [(header_data, TARGET_DATA), (header_idle, TARGET_IDLE),
+                                             (header_am, TARGET_AM)])
+def test_header_runs_cover_every_lane_and_header(factory, target):
+    run = factory()
+    run.validate()
+    hits = {(lane, argument & 3) for kind, lane, _, argument in run.events if kind == EVENT_BAD_HEADER}
+    assert hits == {(lane, header) for lane in range(4) for header in (0b00, 0b11)}
+    assert all(argument >> 8 == target for kind, _, _, argument in run.events if kind == EVENT_BAD_HEADER)
+    # The stream runs whole through one of the two epochs ahead of each hit slot, and is back
+    # five epochs after it.
+    required = run.required()
+    for disruption in run.disruptions:
+        epoch = run.epoch_of(disruption.time_ps)
+        assert {epoch - 1, epoch - 2} & required and run.epoch_of(disruption.settle_ps) + 5 in required
 
 
 def test_lock_loss_on_idle_blocks():
