@@ -68,10 +68,7 @@
       "tests/cases/config_drop.hex",
       "tests/cases/apply_unaligned.hex",
       "tests/cases/wrap.hex",
-      "tests/cases/lane_faults.hex",
-      "tests/cases/header_data.hex",
-      "tests/cases/header_idle.hex",
-      "tests/cases/header_am.hex"
+      "tests/cases/lane_faults.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -86,10 +83,7 @@
       "+test=config_drop",
       "+test=apply_unaligned",
       "+test=wrap",
-      "+test=lane_faults",
-      "+test=header_data",
-      "+test=header_idle",
-      "+test=header_am"
+      "+test=lane_faults"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"

@@ -1,6 +1,6 @@
 from .coding import MASK32, crc32 as crc, lane_reset_words, pointing_words
 from .datapath import ELEMENTS, Beam, mix32, straight_slots
-from .scenario import TARGET_AM, TARGET_DATA, TARGET_IDLE, Lane, Scenario
+from .scenario import TARGET_AM, TARGET_DATA, TARGET_IDLE, TARGET_NAMES, Lane, Scenario
 from .tracker import D_FRACTION_BITS, D_MAX, RATE_MAX, RATE_MIN, RATE_SHIFT, Pair, clamp
 
 MU_UNIT = 1 << (D_FRACTION_BITS - 8)     # one step of mu in d
@@ -98,6 +98,16 @@ def skewed(early):
     return [Lane(phase_ps=137 + 613 * index, skew=0 if index == early else 4) for index in range(4)]
 
 
+def invalid_headers(run, first, target, phases):
+    """One invalid header on every lane, 00 and 11 each, seven epochs apart, so that the
+    stream is back and compared whole before the next one arrives."""
+    for index, phase in enumerate(phases):
+        lane = (0, 1, 2, 3, 3, 2, 1, 0)[index]
+        header = 0b00 if index % 2 == 0 else 0b11
+        run.bad_header(lane, run.at(first + 7 * index, phase), target, header,
+                       note=f"invalid header on a {TARGET_NAMES[target]} block")
+
+
 # RUNS
 def workload():
     run = Scenario("workload", first_epoch=7, epochs=26, seed=0x5EED0001,
@@ -113,7 +123,7 @@ def workload():
 
 
 def ppm_run(name, seed, lanes):
-    run = Scenario(name, first_epoch=2, epochs=32, seed=seed, lanes=lanes)
+    run = Scenario(name, first_epoch=2, epochs=89, seed=seed, lanes=lanes)
     numbers = Numbers(seed)
     beam0 = Beam(straight_slots(4), 5, mixed_pairs(numbers, 2))
     beam1 = Beam(slots([15, 14, 13, 12, 11, 10, 9, 8, 7, 6, 5, 4, 3, 2, 1, 0], disabled=(0,)),
@@ -126,19 +136,23 @@ def ppm_run(name, seed, lanes):
 
 
 def ppm_slow_late():
-    return ppm_run("ppm_slow_late", 0x5EED0002, [
+    run = ppm_run("ppm_slow_late", 0x5EED0002, [
         Lane(ppm=-100, skew=12, gap_every=7, phase_ps=137),
         Lane(ppm=0, skew=0, phase_ps=750),
         Lane(ppm=50, skew=5, gap_every=3, phase_ps=1363),
         Lane(ppm=100, skew=9, phase_ps=1976)])
+    invalid_headers(run, 33, TARGET_AM, (0.9, 0.95, 0.99, 0.92, 0.97, 0.93, 0.98, 0.91))
+    return run
 
 
 def ppm_fast_late():
-    return ppm_run("ppm_fast_late", 0x5EED0003, [
+    run = ppm_run("ppm_fast_late", 0x5EED0003, [
         Lane(ppm=-100, skew=0, phase_ps=1976),
         Lane(ppm=0, skew=4, gap_every=5, phase_ps=137),
         Lane(ppm=50, skew=8, phase_ps=750),
         Lane(ppm=100, skew=12, gap_every=2, phase_ps=1363)])
+    invalid_headers(run, 33, TARGET_DATA, (0.02, 0.97, 0.3, 0.55, 0.8, 0.12, 0.995, 0.45))
+    return run
 
 
 def latency():
@@ -188,7 +202,7 @@ def reset():
 
 
 def lock_loss():
-    run = Scenario("lock_loss", first_epoch=11, epochs=33, seed=0x5EED0007,
+    run = Scenario("lock_loss", first_epoch=11, epochs=90, seed=0x5EED0007,
                    lanes=[Lane(phase_ps=137, gap_every=11), Lane(skew=3, phase_ps=750),
                           Lane(phase_ps=1363), Lane(skew=6, phase_ps=1976)])
     numbers = Numbers(7)
@@ -202,6 +216,8 @@ def lock_loss():
     # Data keeps flowing on every lane up to the unlock, so the time to beam_valid falling shows.
     run.corrupt_idles(1, run.at(22, 0.45), note="lock loss on idle blocks of lane 1")
     run.corrupt_idles(2, run.at(26, 0.4), note="lock loss on idle blocks of lane 2")
+
+    invalid_headers(run, 34, TARGET_IDLE, (0.5, 0.03, 0.9, 0.25, 0.97, 0.7, 0.4, 0.15))
     return run
 
 
@@ -304,39 +320,5 @@ def wrap():
     return run
 
 
-def header_run(name, seed, target, phases, lanes):
-    """One invalid header on every lane, 00 and 11 each, seven epochs apart, so that the
-    epoch ahead of each is compared whole and the lanes are aligned when it arrives."""
-    run = Scenario(name, first_epoch=0x100 * seed % 0x10000, epochs=70, seed=0x5EED0100 + seed, lanes=lanes)
-    numbers = Numbers(0x100 + seed)
-    beams = [Beam(straight_slots(seed % 16), 3 * seed, mixed_pairs(numbers, 1)),
-             Beam(slots([9, 2, 15, 4, 11, 6, 13, 0, 7, 14, 1, 8, 3, 10, 5, 12], disabled=(6,)), 200 + seed,
-                  mixed_pairs(numbers, 2))]
-    run.point(beams, 12, run.at(10, 0.5), "on_time")
-    for index, phase in enumerate(phases):
-        lane = (0, 1, 2, 3, 3, 2, 1, 0)[index]
-        header = 0b00 if index % 2 == 0 else 0b11
-        run.bad_header(lane, run.at(14 + 7 * index, phase), target, header)
-    return run
-
-
-def header_data():
-    return header_run("header_data", 1, TARGET_DATA, (0.02, 0.97, 0.3, 0.55, 0.8, 0.12, 0.995, 0.45), [
-        Lane(ppm=-100, skew=12, phase_ps=137), Lane(ppm=0, skew=0, phase_ps=750),
-        Lane(ppm=50, skew=5, gap_every=3, phase_ps=1363), Lane(ppm=100, skew=9, phase_ps=1976)])
-
-
-def header_idle():
-    return header_run("header_idle", 2, TARGET_IDLE, (0.5, 0.03, 0.9, 0.25, 0.97, 0.7, 0.4, 0.15), [
-        Lane(ppm=100, skew=0, phase_ps=1976), Lane(ppm=0, skew=4, gap_every=5, phase_ps=137),
-        Lane(ppm=-50, skew=8, phase_ps=750), Lane(ppm=-100, skew=12, phase_ps=1363)])
-
-
-def header_am():
-    return header_run("header_am", 3, TARGET_AM, (0.9, 0.95, 0.99, 0.92, 0.97, 0.93, 0.98, 0.91), [
-        Lane(skew=2, phase_ps=137), Lane(ppm=-100, skew=12, phase_ps=750),
-        Lane(ppm=100, skew=0, gap_every=4, phase_ps=1363), Lane(skew=6, phase_ps=1976)])
-
-
 RUNS = [workload, ppm_slow_late, ppm_fast_late, latency, lane_reset, reset, lock_loss, config_pending, config_drop,
-        apply_unaligned, wrap, lane_faults, header_data, header_idle, header_am]
+        apply_unaligned, wrap, lane_faults]

@@ -369,7 +369,8 @@ class Scenario:
 
         A release needs every lane locked and then an AM, and beam_valid rises
         two epochs after the release epoch at the earliest. After an invalid header
-        the lanes stay locked, and the next AM is the first that can release."""
+        the lanes stay locked, and the next AM is the first that can release, but the
+        stream runs on until the hit slot, which can be in the next epoch."""
         def first_release(relock_ps):
             return -((self.t0 + 10_000 - relock_ps - LOCK_PS) // EPOCH_PS)
 
@@ -377,10 +378,9 @@ class Scenario:
         epochs = set(range(0, first_release(start) + 2))
         for disruption in self.disruptions:
             if disruption.kind == "header":
-                release = self.epoch_of(disruption.time_ps) + 1
+                epochs |= set(range(self.epoch_of(disruption.settle_ps) + 1, self.epoch_of(disruption.time_ps) + 3))
             else:
-                release = first_release(disruption.relock_ps)
-            epochs |= set(range(self.epoch_of(disruption.time_ps) + 1, release + 2))
+                epochs |= set(range(self.epoch_of(disruption.time_ps) + 1, first_release(disruption.relock_ps) + 2))
         return epochs
 
     def datapath(self):

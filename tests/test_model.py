@@ -10,7 +10,9 @@ from model.coding import (
     data_payload, decode_payload, idle_payload, lane_reset_words, pointing_words,
 )
 from model.datapath import Beam, Datapath, fractional_delay, sample, straight_slots, tree_word
-from model.runs import MU_UNIT, SIDEREAL_RATE, Numbers, crossing, header_am, header_data, header_idle, mixed_pairs
+from model.runs import (
+    MU_UNIT, SIDEREAL_RATE, Numbers, crossing, lock_loss, mixed_pairs, ppm_fast_late, ppm_slow_late,
+)
 from model.scenario import (
     EVENT_BAD_HEADER, EVENT_BAD_IDLE, EVENT_BAD_SPREAD, EVENT_DIRTY_IDLES, EVENT_FILL, EVENT_OUTAGE, TARGET_AM,
     TARGET_DATA, TARGET_IDLE, Lane, Scenario, ScheduleError,
@@ -262,13 +264,14 @@ def test_bad_idle_realigns_every_lane():
 
 
 # INVALID HEADERS WHILE LOCKED
-@pytest.mark.parametrize("phase, last_open", [(0.3, 17), (0.9, 18)])
-def test_bad_data_header_bounds(phase, last_open):
+@pytest.mark.parametrize("phase, last_open, forbidden", [(0.3, 17, {14, 15}), (0.9, 18, {15})])
+def test_bad_data_header_bounds(phase, last_open, forbidden):
     run = Scenario("header", first_epoch=3, epochs=30, seed=1)
     run.bad_header(2, run.at(13, phase), TARGET_DATA, 0b11)
     assert run.events == [(EVENT_BAD_HEADER, 2, run.at(13, phase), TARGET_DATA << 8 | 0b11)]
     # The lanes stay locked, so the AM of epoch 14 can release and beam_valid can rise at 16.
-    assert {14, 15} <= run.forbidden() and 16 not in run.forbidden()
+    # A block hit late may lie in epoch 14, and the stream then runs on into it.
+    assert run.forbidden() - {0, 1} == forbidden
     assert 12 in run.required() and last_open + 1 in run.required()
     assert not set(range(13, last_open + 1)) & run.required()
     assert (13 in run.incomplete()) == (phase < 0.5)
@@ -294,20 +297,22 @@ def test_bad_header_needs_an_invalid_header():
         run.bad_header(0, run.at(13, 0.5), 0, 0b00)
 
 
-@pytest.mark.parametrize("factory, target", [(header_data, TARGET_DATA), (header_idle, TARGET_IDLE),
-                                             (header_am, TARGET_AM)])
+@pytest.mark.parametrize("factory, target", [(ppm_fast_late, TARGET_DATA), (lock_loss, TARGET_IDLE),
+                                             (ppm_slow_late, TARGET_AM)])
 def test_header_runs_cover_every_lane_and_header(factory, target):
     run = factory()
     run.validate()
-    hits = {(lane, argument & 3) for kind, lane, _, argument in run.events if kind == EVENT_BAD_HEADER}
-    assert hits == {(lane, header) for lane in range(4) for header in (0b00, 0b11)}
-    assert all(argument >> 8 == target for kind, _, _, argument in run.events if kind == EVENT_BAD_HEADER)
+    hits = [event for event in run.events if event[0] == EVENT_BAD_HEADER]
+    assert sorted((lane, argument & 3) for _, lane, _, argument in hits) == [
+        (lane, header) for lane in range(4) for header in (0b00, 0b11)]
+    assert all(argument >> 8 == target for *_, argument in hits)
     # The stream runs whole through one of the two epochs ahead of each hit slot, and is back
     # five epochs after it.
     required = run.required()
     for disruption in run.disruptions:
-        epoch = run.epoch_of(disruption.time_ps)
-        assert {epoch - 1, epoch - 2} & required and run.epoch_of(disruption.settle_ps) + 5 in required
+        if disruption.note.startswith("invalid header"):
+            epoch = run.epoch_of(disruption.time_ps)
+            assert {epoch - 1, epoch - 2} & required and run.epoch_of(disruption.settle_ps) + 5 in required
 
 
 def test_lock_loss_on_idle_blocks():
