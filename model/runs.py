@@ -305,7 +305,7 @@ def lane_faults():
 
 
 def wrap():
-    run = Scenario("wrap", first_epoch=0xFFFFFFF4, epochs=36, seed=0x5EED000A, lanes=skewed(2))
+    run = Scenario("wrap", first_epoch=0xFFFFFFF4, epochs=51, seed=0x5EED000A, lanes=skewed(2))
     run.gap(2, run.at(16, 0.3), 16)
     numbers = Numbers(10)
     beams = [Beam(straight_slots(), 3, mixed_pairs(numbers, 1)), Beam(straight_slots(12), 250, clamp_pairs(numbers))]
@@ -317,6 +317,12 @@ def wrap():
     # oldest entry of the full buffer moves on by five at each episode, so every entry is oldest once.
     for index in range(8):
         run.fill(2, run.at(22 + 1.5 * index, 0.3), 27, 21, note="lane 2's elastic buffer full")
+
+    # An overflow of one lane alone shows only through its own lane_locked, because the lane
+    # writes no error block for the blocks it loses. Lane 0 runs four blocks behind lane 2, so
+    # it needs a longer lead.
+    run.fill(2, run.at(37, 0.3), 27, 26, note="lane 2's elastic buffer overflows", overflow=True)
+    run.fill(0, run.at(44, 0.3), 40, 32, note="lane 0's elastic buffer overflows", overflow=True)
     return run
 
 

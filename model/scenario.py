@@ -19,6 +19,7 @@ SLOT_PS = 2_424.2424              # lane slot at 412.5 MHz
 BLOCK_PS = 2_500                  # two samples at 800 MSa/s
 IDLE_SPACING = 33                 # slots from one idle block to the next at 0 ppm
 FILL_HOLD = 12                    # slots for the front end, pop loop and pointer crossing
+FILL_OVERFLOW = 22                # fill lead that overflows the elastic buffer
 HEADER_REACH_PS = 200_000         # event time to the targeted block, at most 66 slots
 
 # CASE FILE LAYOUT, 64-BIT WORDS
@@ -268,14 +269,20 @@ class Scenario:
                                            time_ps, settle))
         self.notes.append(f"{note}: lane {lane} silent for {cycles} cycles from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)}")
 
-    def fill(self, lane, time_ps, cycles, lead, note="elastic buffer filled"):
+    def fill(self, lane, time_ps, cycles, lead, note="elastic buffer filled", overflow=False):
         """Every lane holds rx_valid low for some cycles, this one lead cycles after the
         others. It gains lead blocks on them while no pop can be made, and its elastic buffer
         takes what the deskew FIFO cannot. It must stay paused until the pops are back. Each
-        lane comes back with the same backlog, so the skew is as before."""
+        lane comes back with the same backlog, so the skew is as before. A lead of 22 or more
+        overflows the buffer, and the lane alone unlocks and relocks once it sends again."""
         if not FILL_HOLD <= lead < cycles:
             raise ScheduleError(f"{self.name}: {note} must pause lane {lane} before the others return and until the pops are back")
+        if overflow != (lead >= FILL_OVERFLOW):
+            raise ScheduleError(f"{self.name}: {note} needs a lead of {FILL_OVERFLOW} or more exactly when it overflows")
         self.events.append((EVENT_FILL, lane, time_ps, cycles, lead))
+        if overflow:
+            until = time_ps + round((lead + cycles) * SLOT_PS)
+            self.disruptions.append(Disruption(time_ps, until, "align", (lane,), note, None, until))
         self.notes.append(f"{note}: every lane paused for {cycles} cycles from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)}, lane {lane} {lead} cycles later")
 
     def bad_header(self, lane, time_ps, target, header, note="invalid header"):

@@ -355,6 +355,18 @@ def test_fill_leaves_every_epoch_required():
         run.fill(2, run.at(15, 0.3), 27, 8)
     with pytest.raises(ScheduleError):
         run.fill(2, run.at(15, 0.3), 20, 21)
+    with pytest.raises(ScheduleError):
+        run.fill(2, run.at(15, 0.3), 27, 22)
+
+
+def test_fill_overflow_realigns_the_lane():
+    run = Scenario("fill", first_epoch=3, epochs=30, seed=1)
+    run.fill(0, run.at(13, 0.3), 27, 26, overflow=True)
+    disruption = run.disruptions[0]
+    assert disruption.lanes == (0,) and disruption.kind == "align"
+    assert 13 in run.incomplete() and 12 in run.required() and not set(range(13, 19)) & run.required()
+    with pytest.raises(ScheduleError):
+        run.fill(0, run.at(20, 0.3), 27, 21, overflow=True)
 
 
 def test_lane_reset_mask_reaches_the_case_file():
