@@ -47,6 +47,7 @@ module pinedale_bf_tb;
   localparam longint WATCHDOG_PS = 20000000;
   localparam int MIN_RELEASE_CYCLES = 15;  // input edge to deskew read, at least
   localparam int UNLOCK_CYCLES = 8;        // lock stage to beam_valid low, one cycle of margin
+  localparam int FILL_OVERFLOW = 22;       // fill lead that overflows the elastic buffer
 
   // OUTPUT HASH
   localparam logic [63:0] FNV_OFFSET = 64'hCBF29CE484222325;
@@ -587,6 +588,14 @@ module pinedale_bf_tb;
           end else begin
             gap_left[other] = int'(argument);
           end
+        end
+
+        // The overflow comes at the latest with the last block of the lead, which reaches the
+        // elastic buffer three rx cycles after its edge, and then unlocks the lane.
+        if (lead >= FILL_OVERFLOW) begin
+          model_known[lane] = 1'b0;
+          quiet_from_ps[lane] = time_ps + (lead + 4) * longint'(SLOT_FS / 1000.0) + UNLOCK_CYCLES * period_ps;
+          quiet_until_ps[lane] = quiet_from_ps[lane] + EPOCH_PS;
         end
       end else if (kind == EVENT_BAD_HEADER) begin
         header_target[lane] = int'(argument[15:8]);
