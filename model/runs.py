@@ -1,6 +1,6 @@
 from .coding import MASK32, crc32 as crc, lane_reset_words, pointing_words
 from .datapath import ELEMENTS, Beam, mix32, straight_slots
-from .scenario import TARGET_AM, TARGET_DATA, TARGET_IDLE, TARGET_NAMES, Lane, Scenario
+from .scenario import SLOT_PS, TARGET_AM, TARGET_DATA, TARGET_IDLE, TARGET_NAMES, Lane, Scenario
 from .tracker import D_FRACTION_BITS, D_MAX, RATE_MAX, RATE_MIN, RATE_SHIFT, Pair, clamp
 
 MU_UNIT = 1 << (D_FRACTION_BITS - 8)     # one step of mu in d
@@ -295,11 +295,11 @@ def lane_faults():
     run.overflow(1, run.at(17, 0.3), 28, note="lane 1 silent, so the other lanes overflow")
     run.reset(run.at(25, 0.93), 20_000, note="rst_n too late for the lanes to lock before the next AM")
 
-    # Lane 0 sends nothing across rst_n and then bad idle headers past the next AM. Its rx half
+    # Lane 0 sends nothing across rst_n and then bad idle headers up to the next AM. Its rx half
     # must relock after rst_n, and it cannot finish 64 good headers until that AM has passed.
     dark = run.at(30, 0.5)
     run.outage(0, dark - 12_000, 40, note="lane 0 dark across rst_n")
-    relock = run.dirty_idles(0, dark + 90_000, run.at(31, 0.3), note="bad idle headers on lane 0 after rst_n")
+    relock = run.dirty_idles(0, dark + 90_000, run.at(31) - round(20 * SLOT_PS), note="bad idle headers on lane 0 after rst_n")
     run.reset(dark, 20_000, relock_ps=relock, note="rst_n while lane 0 is dark")
     return run
 

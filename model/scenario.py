@@ -312,16 +312,20 @@ class Scenario:
     def dirty_idles(self, lane, time_ps, until_ps, note="bad idle headers"):
         """Bad headers on every idle block of the lane. Idle blocks come every 33 slots at
         0 ppm and 66 around an AM, so a lane out of lock can start its 64 good headers no
-        earlier than the last idle block before the first AM. Returns that time."""
+        earlier than the last idle block before the first AM. Returns that time.
+
+        They end after that idle block and well before the AM. A lane that kept its lock
+        would realign the lanes at every bad header, and one after the AM would hide it."""
         first_am = self.at(self.epoch_of(time_ps) + 1)
+        last_idle = first_am - round((IDLE_SPACING + 1) * SLOT_PS)
         if self.lanes[lane].ppm != 0 or self.lanes[lane].gap_every != 0:
             raise ScheduleError(f"{self.name}: {note} needs a lane at 0 ppm with no rx gaps")
-        if until_ps < first_am + round(2 * IDLE_SPACING * SLOT_PS):
-            raise ScheduleError(f"{self.name}: {note} ends before the lane is past its first AM")
+        if not last_idle < until_ps <= first_am - round(16 * SLOT_PS):
+            raise ScheduleError(f"{self.name}: {note} must end between the last idle block before the first AM and the AM")
         self.events.append((EVENT_DIRTY_IDLES, lane, time_ps, until_ps - time_ps))
         self.lane_free[lane] = max(self.lane_free[lane], until_ps + 100_000)
         self.notes.append(f"{note}: lane {lane} from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)} to phase {self.phase_of(until_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(until_ps)}")
-        return first_am - round((IDLE_SPACING + 1) * SLOT_PS)
+        return last_idle
 
     def reset(self, time_ps, duration_ps, note="rst_n", relock_ps=None):
         """relock_ps holds back the lanes' lock when a lane's stimulus keeps it out of lock after rst_n."""

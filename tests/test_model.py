@@ -14,8 +14,8 @@ from model.runs import (
     MU_UNIT, SIDEREAL_RATE, Numbers, crossing, lock_loss, mixed_pairs, ppm_fast_late, ppm_slow_late,
 )
 from model.scenario import (
-    EVENT_BAD_HEADER, EVENT_BAD_IDLE, EVENT_BAD_SPREAD, EVENT_DIRTY_IDLES, EVENT_FILL, EVENT_OUTAGE, TARGET_AM,
-    TARGET_DATA, TARGET_IDLE, Lane, Scenario, ScheduleError,
+    EVENT_BAD_HEADER, EVENT_BAD_IDLE, EVENT_BAD_SPREAD, EVENT_DIRTY_IDLES, EVENT_FILL, EVENT_OUTAGE, SLOT_PS,
+    TARGET_AM, TARGET_DATA, TARGET_IDLE, Lane, Scenario, ScheduleError,
 )
 from model.tracker import D_MAX, RATE_MAX, RATE_MIN, Pair, from_physical
 
@@ -326,15 +326,16 @@ def test_dark_lane_holds_back_the_release():
     run = Scenario("dark", first_epoch=3, epochs=30, seed=1)
     dark = run.at(20, 0.5)
     run.outage(0, dark - 12_000, 40)
-    relock = run.dirty_idles(0, dark + 90_000, run.at(21, 0.3))
+    relock = run.dirty_idles(0, dark + 90_000, run.at(21) - round(20 * SLOT_PS))
     run.reset(dark, 20_000, relock_ps=relock)
     assert [event[0] for event in run.events] == [EVENT_OUTAGE, EVENT_DIRTY_IDLES, 1]
     # Lane 0 can lock only after the AM of epoch 21, so the release is at 22 at the earliest.
     assert {21, 22, 23} <= run.forbidden() and 24 not in run.forbidden()
     assert 20 in run.incomplete()
-    assert run.lane_free[0] > run.at(21, 0.3)
-    with pytest.raises(ScheduleError):
-        run.dirty_idles(0, dark + 90_000, run.at(21, 0.05))
+    assert run.lane_free[0] > run.at(21)
+    for until in (run.at(21, 0.05), run.at(21) - round(10 * SLOT_PS), relock):
+        with pytest.raises(ScheduleError):
+            run.dirty_idles(0, dark + 90_000, until)
 
 
 def test_dirty_idles_need_a_steady_lane():
