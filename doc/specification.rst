@@ -79,12 +79,16 @@ Lane partition
 Data moves north through the partition. The rx half runs on ``rx_clk``, the core half on ``core_clk``.
 
 Block lock (rx)
-   Counts headers of valid blocks. The lane is locked after 64 valid headers in a row, and the block with the 64th is not written. While locked, 16 invalid headers within one of the consecutive windows of 64 blocks (as in IEEE 802.3 clause 49) unlock it, and the count of 64 in a row starts again. Up to two blocks already past the lock stage may still be written after an unlock. No block is written into the elastic buffer while the lane is unlocked or its rx half is in reset. Blocks with an invalid header are dropped while locked. An elastic buffer overflow also unlocks the lane.
+   Counts headers of valid blocks. The lane is locked after 64 valid headers in a row, and the block with the 64th is not written. While locked, 16 invalid headers within one of the consecutive windows of 64 blocks (as in IEEE 802.3 clause 49) unlock it, and the count of 64 in a row starts again. Up to two blocks already past the lock stage may still be written after an unlock. No block is written into the elastic buffer while the lane is unlocked or its rx half is in reset. An elastic buffer overflow also unlocks the lane.
 
-   Note that a single invalid header on a data block while locked drops that block, so the lane runs two samples behind the others until the next expected AM pop, which finds a data block at its head and raises an alignment error. Up to one epoch of output can be wrong while ``beam_valid`` is high. This is a known weakness of the design.
+   While locked, a block with an invalid header (00 or 11) is written into the elastic buffer as an error block. Its kind is unknown, since it may have been a data block, an AM or an idle block, so its slot cannot be kept. The error block reaches the core half in sequence with the blocks around it. It never enters the deskew FIFO or ``ctl_*``, and ``lane_locked`` is low for the one cycle after it is read from the elastic buffer. The top takes this as an alignment error (Lane alignment), which drops ``beam_valid`` at once and realigns the lanes on a later AM. The lane itself stays locked unless the 16-in-64 rule unlocks it. As on lock loss, a configuration packet in flight on lane 0 is dropped.
+
+   The alignment sees the error two cycles before the FIFO level that shows the next block of the lane, and no pop can be made without that block. No output made from a sample at or after the lost slot is therefore valid, and no output is valid and wrong because of an invalid header. Every invalid header costs a realignment, even one on an idle block, which carries no sample.
+
+   Let c be the epoch that holds the lost slot, where an AM belongs to the epoch it opens. The lanes are released on the AM of epoch c + 1, or of c + 2 when the error arrives after a lane has already taken in its AM of c + 1, and ``beam_valid`` rises two or three epochs after the release epoch (Output). ``beam_valid`` is therefore back at the latest with the output of undelayed index 1024(c + 5). Since the lost slot lies at or after the start of epoch c, the outage is at most five epochs, 6,400 core cycles, plus the latency from the lane pins to the output.
 
 Descrambler and decode (rx)
-   Descrambled data blocks, AMs and configuration blocks are written into the elastic buffer with a 2-bit kind (data, AM, configuration). Idle and unknown control blocks are dropped.
+   Descrambled data blocks, AMs and configuration blocks are written into the elastic buffer with a 2-bit kind (data 0, AM 1, configuration 2). A block with an invalid header is written with kind 3 (error, see Block lock). Idle and unknown control blocks are dropped.
 
 Elastic buffer
    8 entries of 66 bits (kind and payload), written in ``rx_clk`` and read in ``core_clk``. The read and write pointers are 4-bit Gray counts that cross through ``bf_sync``. Every Gray bus is bounded by ``set_max_delay`` 800 ps and is held to 150 ps of bit-to-bit skew at the first synchronizer stage. An entry is read whenever the buffer is not empty and the deskew FIFO level plus the block waiting in the read register is at most 15. Pops in flight are not counted, which errs on the safe side. A configuration block is read whatever the deskew FIFO holds, because it does not enter it.
@@ -322,3 +326,13 @@ RTL freeze
 ----------
 
 The RTL is frozen with ``BEAMS`` = 2. The files in ``rtl/`` are those of commit ed54441, and sign-off of both levels runs on them. From the freeze on, every change to ``rtl/`` names its reason (a report line, a review finding or a failing test), and CI runs coverage at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Files
+   * - An invalid sync header while locked is passed on as an error block, and the lane drops ``lane_locked`` for one cycle when it reads it (Block lock).
+     - A single invalid header on a data block dropped the block, so the lane ran one block off the others until the next AM pop, with up to an epoch of wrong output while ``beam_valid`` was high. Bench runs ``ppm_fast_late``, ``lock_loss`` and ``lane_faults`` fail on the frozen RTL with the stimulus of this change.
+     - ``rtl/bf_pkg.sv``, ``rtl/bf_block_lock.sv``, ``rtl/bf_block_decode.sv``, ``rtl/bf_lane.sv``

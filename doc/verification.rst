@@ -16,7 +16,7 @@ Runs
    * - ``workload``
      - sustained traffic with two pointed beams; throughput figure and the activity for power
    * - ``ppm_slow_late``, ``ppm_fast_late``
-     - lanes at -100, 0, +50 and +100 ppm, 12 blocks of skew with the late lane at each ppm extreme, rx gaps, two pointings, over 42,000 core cycles
+     - lanes at -100, 0, +50 and +100 ppm, 12 blocks of skew with the late lane at each ppm extreme, rx gaps, two pointings, over 42,000 core cycles; then eight single invalid headers seven epochs apart, on AMs in ``ppm_slow_late`` and on data blocks at phases 0.02 to 0.995 of an epoch in ``ppm_fast_late``
    * - ``latency``
      - zero station delay; release latency figure
    * - ``lane_reset``
@@ -24,7 +24,7 @@ Runs
    * - ``reset``
      - ``rst_n`` in mid-traffic and lanes locking at staggered times at power-up
    * - ``lock_loss``
-     - lock loss on every lane, a packet cut by lock loss on lane 0, and the bound on ``beam_valid`` falling after the unlocking header
+     - lock loss on every lane, a packet cut by lock loss on lane 0, and the bound on ``beam_valid`` falling after the unlocking header; then eight single invalid headers on idle blocks, seven epochs apart
    * - ``config_pending``
      - a packet ending just before its deadline, a short packet, a second pointing while an apply is pending, clamp trajectories
    * - ``config_drop``
@@ -32,19 +32,25 @@ Runs
    * - ``apply_unaligned``
      - an apply epoch skipped by a realignment and an apply pass made while the lanes are not aligned
    * - ``wrap``
-     - epoch numbers through 2^32, and eight pauses that fill lane 2's elastic buffer exactly
+     - epoch numbers through 2^32, eight pauses that fill lane 2's elastic buffer exactly, then a pause that overflows lane 2 alone and one that overflows lane 0 alone
    * - ``lane_faults``
-     - pauses followed by a bad idle header on every lane, an elastic buffer overflow behind a silent lane, a short ``rst_n`` before an AM, and ``rst_n`` while lane 0 is dark
+     - pauses followed by a bad idle header on every lane, which realigns the lanes without unlocking any, an elastic buffer overflow behind a silent lane, a short ``rst_n`` before an AM, and ``rst_n`` while lane 0 is dark
 
 Every run checks that ``beam_data`` and ``beam_epoch`` are zero while ``beam_valid`` is low, that ``beam_valid`` rises only with ``beam_epoch``, that each epoch holds exactly 1,024 valid outputs in sequence, that outputs follow their samples by less than half an epoch, and that a minimum number of epochs is compared.
 
 Lane stimulus
 -------------
 
-Two lane events are aimed at mutants that the other runs cannot see (see Surviving mutants).
+Three lane events are aimed at mutants that the other runs cannot see (see Surviving mutants).
 
 * A fill pauses every lane for 27 cycles and one lane (lane 2 in ``wrap``) 21 cycles after the others. That lane keeps sending while no pop can be made, so its deskew FIFO fills and its elastic buffer takes the rest. It is still paused when the pops resume. Every lane comes back with the same backlog, so the skew is as before, and the outputs of the epoch are compared as usual. A lead of 21 cycles leaves the buffer full for 11 cycles, 20 never fill it and 22 overflow it. The episodes are 1.5 epochs apart, so the oldest entry of the full buffer moves on by five each time and every entry is the oldest once.
-* In an outage a lane holds ``rx_valid`` low and loses the blocks due meanwhile, so it comes back on schedule. After an outage across ``rst_n``, lane 0 of ``lane_faults`` sends bad headers on its idle blocks past the next AM. Idle blocks come every 33 slots at 0 ppm, and 66 around an AM, so the lane cannot finish 64 good headers before that AM has gone by. The release must then wait for the AM after it. The outage keeps lane 0 from writing while the core half comes out of reset.
+* A fill with a longer lead overflows the lane's elastic buffer. The lane unlocks alone and writes no error block, so only its own ``lane_locked`` tells the top. Lane 2 takes a lead of 26 in ``wrap``, and lane 0, four blocks behind it, a lead of 32.
+* In an outage a lane holds ``rx_valid`` low and loses the blocks due meanwhile, so it comes back on schedule. After an outage across ``rst_n``, lane 0 of ``lane_faults`` sends bad headers on its idle blocks until 20 slots before the next AM. Idle blocks come every 33 slots at 0 ppm, and 66 around an AM, so the lane cannot finish 64 good headers before that AM has gone by. The release must then wait for the AM after it. The bad headers stop before the AM because a lane that kept its lock across ``rst_n`` would realign the lanes at each of them, and one after the AM would hide it. The outage keeps lane 0 from writing while the core half comes out of reset.
+
+Invalid headers
+---------------
+
+A single invalid header goes on the next data, idle or AM block of one lane after a given time. ``ppm_fast_late`` hits data blocks, ``ppm_slow_late`` AMs and ``lock_loss`` idle blocks, eight times each and seven epochs apart, so every lane takes one 00 and one 11 on every kind. The bench fails if the lane is not locked or ``beam_valid`` has not been high in the last 100 ns when the header is sent, so every hit lands on a running stream. From then on, no valid output of that stream may carry a sample at or after the hit slot (for an idle block or an AM, the next data block). This check is stricter than the output hashes, which compare only whole groups of 64 outputs. The model leaves the epochs up to c + 4 open, where c is the latest epoch the hit slot can be in, so the run fails unless epoch c + 5 is compared whole, which is the bound of the specification ("Block lock").
 
 Bench clock fault
 -----------------
@@ -56,7 +62,7 @@ Under Verilator 5.046, ``longint'($realtime * 1000.0)`` in ``now_ps()`` truncate
 Results
 -------
 
-Figures from ``signoff run signoff/pinedale_bf.toml`` and ``signoff run signoff/bf_lane.toml``, each with ``--only lock,design,bench,mutants,coverage -j 4``. The first column is commit ca304ec. The second adds the fill episodes to ``wrap`` and the dark lane reset to ``lane_faults``. The mutant draw is the same in both.
+Figures from ``signoff run signoff/pinedale_bf.toml`` and ``signoff run signoff/bf_lane.toml``, each with ``--only lock,design,bench,mutants,coverage -j 4``. The first column is commit ca304ec. The second adds the fill episodes to ``wrap`` and the dark lane reset to ``lane_faults``. The mutant draw is the same in both. The third column is the invalid header change with its runs, with ``-j 3`` (``--out build/signoff/hdr_top`` and ``hdr_lane``). Its draw differs in the lines that the change touched, because the draw follows the text of each expression.
 
 .. list-table::
    :header-rows: 1
@@ -65,42 +71,52 @@ Figures from ``signoff run signoff/pinedale_bf.toml`` and ``signoff run signoff/
      - Goal
      - ca304ec
      - with the new episodes
+     - invalid headers
    * - ``bench_input_samples_per_kcycle`` (``workload``)
      - at least 12,780
+     - 12,800
      - 12,800
      - 12,800
    * - release latency, cycles (``latency``, 3,072 blocks)
      - at most 24
      - min 17, mean 17.27, max 20
      - min 17, mean 17.27, max 20
+     - min 17, mean 17.27, max 20
    * - mutants, top (all, control)
      - 26 of 30, 14 of 20
      - 27 of 30, 16 of 20
      - 27 of 30, 17 of 20
+     - 27 of 30, 16 of 20
    * - mutants, lane (all, control)
      - 26 of 30, 14 of 20
      - 29 of 30, 16 of 20
      - 29 of 30, 17 of 20
+     - 28 of 30, 17 of 20
    * - line coverage, top
      - at least 90%
      - 100% (780 of 780)
      - 100% (780 of 780)
+     - 100% (783 of 783)
    * - branch coverage, top
      - at least 90%
      - 99.7% (315 of 316)
      - 99.7% (315 of 316)
+     - 99.7% (316 of 317)
    * - line coverage, lane
      - at least 90%
      - 100% (201 of 201)
      - 100% (201 of 201)
+     - 100% (204 of 204)
    * - branch coverage, lane
      - at least 90%
      - 98.2% (56 of 57)
      - 98.2% (56 of 57)
+     - 98.3% (57 of 58)
    * - simulation time of the 12 runs, top
      - under 40 s
      - 12.3 s
      - 13.3 s
+     - 21.5 s
 
 The branch that no run reaches at either level is the ``scan_clk`` arm of ``bf_clock_mux`` (``test_mode`` high), because the bench does not run scan.
 
@@ -133,6 +149,14 @@ Each survivor was given a better test where a port-level test can see it. These 
    * - ``bf_lane``: core half not reset by ``rst_n`` (three mutants)
      - weights kept from before the reset are masked by the disabled crossbar map, and everything else is flushed or relocked before any output. The dark lane reset in ``lane_faults`` does not see them either
 
+The invalid header change left three mutants alive in its first runs that the earlier runs caught. Each was seen through an unlock that an invalid header now pre-empts with a realignment of its own:
+
+* lane 2's ``lane_locked`` synchronizer held at 1 (top). The overflow episodes in ``wrap`` catch it again, since an overflow unlocks a lane without an error block and the bench now expects ``beam_valid`` low after it.
+* the rx half not reset by ``rst_n`` (lane). The dark lane reset in ``lane_faults`` hid it once lane 0's bad idle headers ran past the AM, because a lane that kept its lock realigned the lanes at each of them. They now end before the AM, and the mutant releases one epoch early again.
+* lane 3's ``bad_count`` counting cycles with ``rx_valid`` low (top, control). It still survives. The extra unlock it causes comes only with an invalid header, whose own realignment hides it, and it can at most move the release to the next AM, which the bench bounds but does not fix.
+
+One survivor of the lane's draw is new with the change: ``bf_block_lock`` with the window count held while locked (bit 0 of its increment inverted). Windows then never end, so 16 invalid headers over any span unlock the lane. No run puts 16 invalid headers on one lane while it stays locked. Each now costs a realignment of about three epochs, so such a run would take some 50 epochs.
+
 Two former survivors are now caught:
 
 * ``bf_elastic_buffer``, entry 4 of lane 2 clocked on every write. It damages the entry only while the buffer is exactly full with its oldest block in entry 4 and no block is written. The overflow in ``lane_faults`` reaches full, but the next block overflows the lane and the flush discards the damaged entry. The fill episodes in ``wrap`` hold the buffer full with every entry oldest in turn, and the outputs of epoch +29 then differ from the model.
@@ -141,9 +165,10 @@ Two former survivors are now caught:
 Known weaknesses
 ----------------
 
-* A single invalid header on a data block while locked drops the block, and the lane runs two samples off until the next expected AM pop (specification, "Block lock"). The bench does not inject it, because the outputs of that epoch are then wrong by design.
+* A bit error in a block's payload is not detected, because 64b/66b carries no check. The descrambler turns it into three wrong bits, 39 and 58 bits apart, so it can give wrong samples with ``beam_valid`` high, a configuration word that the CRC then rejects, or a wrong AM epoch, which matters only during a hunt. No run injects payload errors.
+* Every invalid header realigns all four lanes, even one on an idle block. The outage from the header to the rise of ``beam_valid`` was 2,638 to 3,908 core cycles over the 24 hits in ``ppm_fast_late``, ``ppm_slow_late`` and ``lock_loss``, against five epochs in the specification, so the output lost follows the link's bit error rate.
 * The exact epoch at which ``beam_valid`` rises is not visible at the ports, so the bench holds it between a lower and an upper bound.
 * The 64-cycle hunt timeout is not reached by any run, since a lane that waits on its head AM overflows its elastic buffer first.
-* The fill lead of 21 cycles was set by watching lane 2's elastic buffer from a debug copy of the bench, so this stimulus, unlike the rest, rests on the RTL. A change that makes it overflow lane 2 shows as missing epochs in ``wrap``, but a change that leaves the buffer one block short of full passes without filling it.
+* The fill lead of 21 cycles was set by watching lane 2's elastic buffer from a debug copy of the bench, so this stimulus, unlike the rest, rests on the RTL. So do the overflow leads: a lead of 26 did not overflow lane 0, as ``wrap`` showed by failing, and 32 was taken instead. A change that makes it overflow lane 2 shows as missing epochs in ``wrap``, but a change that leaves the buffer one block short of full passes without filling it.
 * Only lane 2's elastic buffer is filled, and only lane 0 is held out of lock after ``rst_n``.
 * Scan mode is not run by this bench. ``make check-scan`` shifts every chain of the netlists instead.
