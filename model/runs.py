@@ -1,6 +1,6 @@
 from .coding import MASK32, crc32 as crc, lane_reset_words, pointing_words
 from .datapath import ELEMENTS, Beam, mix32, straight_slots
-from .scenario import Lane, Scenario
+from .scenario import SLOT_PS, TARGET_AM, TARGET_DATA, TARGET_IDLE, TARGET_NAMES, Lane, Scenario
 from .tracker import D_FRACTION_BITS, D_MAX, RATE_MAX, RATE_MIN, RATE_SHIFT, Pair, clamp
 
 MU_UNIT = 1 << (D_FRACTION_BITS - 8)     # one step of mu in d
@@ -98,6 +98,16 @@ def skewed(early):
     return [Lane(phase_ps=137 + 613 * index, skew=0 if index == early else 4) for index in range(4)]
 
 
+def invalid_headers(run, first, target, phases):
+    """One invalid header on every lane, 00 and 11 each, seven epochs apart, so that the
+    stream is back and compared whole before the next one arrives."""
+    for index, phase in enumerate(phases):
+        lane = (0, 1, 2, 3, 3, 2, 1, 0)[index]
+        header = 0b00 if index % 2 == 0 else 0b11
+        run.bad_header(lane, run.at(first + 7 * index, phase), target, header,
+                       note=f"invalid header on a {TARGET_NAMES[target]} block")
+
+
 # RUNS
 def workload():
     run = Scenario("workload", first_epoch=7, epochs=26, seed=0x5EED0001,
@@ -113,7 +123,7 @@ def workload():
 
 
 def ppm_run(name, seed, lanes):
-    run = Scenario(name, first_epoch=2, epochs=32, seed=seed, lanes=lanes)
+    run = Scenario(name, first_epoch=2, epochs=89, seed=seed, lanes=lanes)
     numbers = Numbers(seed)
     beam0 = Beam(straight_slots(4), 5, mixed_pairs(numbers, 2))
     beam1 = Beam(slots([15, 14, 13, 12, 11, 10, 9, 8, 7, 6, 5, 4, 3, 2, 1, 0], disabled=(0,)),
@@ -126,19 +136,23 @@ def ppm_run(name, seed, lanes):
 
 
 def ppm_slow_late():
-    return ppm_run("ppm_slow_late", 0x5EED0002, [
+    run = ppm_run("ppm_slow_late", 0x5EED0002, [
         Lane(ppm=-100, skew=12, gap_every=7, phase_ps=137),
         Lane(ppm=0, skew=0, phase_ps=750),
         Lane(ppm=50, skew=5, gap_every=3, phase_ps=1363),
         Lane(ppm=100, skew=9, phase_ps=1976)])
+    invalid_headers(run, 33, TARGET_AM, (0.9, 0.95, 0.99, 0.92, 0.97, 0.93, 0.98, 0.91))
+    return run
 
 
 def ppm_fast_late():
-    return ppm_run("ppm_fast_late", 0x5EED0003, [
+    run = ppm_run("ppm_fast_late", 0x5EED0003, [
         Lane(ppm=-100, skew=0, phase_ps=1976),
         Lane(ppm=0, skew=4, gap_every=5, phase_ps=137),
         Lane(ppm=50, skew=8, phase_ps=750),
         Lane(ppm=100, skew=12, gap_every=2, phase_ps=1363)])
+    invalid_headers(run, 33, TARGET_DATA, (0.02, 0.97, 0.3, 0.55, 0.8, 0.12, 0.995, 0.45))
+    return run
 
 
 def latency():
@@ -188,7 +202,7 @@ def reset():
 
 
 def lock_loss():
-    run = Scenario("lock_loss", first_epoch=11, epochs=33, seed=0x5EED0007,
+    run = Scenario("lock_loss", first_epoch=11, epochs=90, seed=0x5EED0007,
                    lanes=[Lane(phase_ps=137, gap_every=11), Lane(skew=3, phase_ps=750),
                           Lane(phase_ps=1363), Lane(skew=6, phase_ps=1976)])
     numbers = Numbers(7)
@@ -202,6 +216,8 @@ def lock_loss():
     # Data keeps flowing on every lane up to the unlock, so the time to beam_valid falling shows.
     run.corrupt_idles(1, run.at(22, 0.45), note="lock loss on idle blocks of lane 1")
     run.corrupt_idles(2, run.at(26, 0.4), note="lock loss on idle blocks of lane 2")
+
+    invalid_headers(run, 34, TARGET_IDLE, (0.5, 0.03, 0.9, 0.25, 0.97, 0.7, 0.4, 0.15))
     return run
 
 
@@ -279,17 +295,17 @@ def lane_faults():
     run.overflow(1, run.at(17, 0.3), 28, note="lane 1 silent, so the other lanes overflow")
     run.reset(run.at(25, 0.93), 20_000, note="rst_n too late for the lanes to lock before the next AM")
 
-    # Lane 0 sends nothing across rst_n and then bad idle headers past the next AM. Its rx half
+    # Lane 0 sends nothing across rst_n and then bad idle headers up to the next AM. Its rx half
     # must relock after rst_n, and it cannot finish 64 good headers until that AM has passed.
     dark = run.at(30, 0.5)
     run.outage(0, dark - 12_000, 40, note="lane 0 dark across rst_n")
-    relock = run.dirty_idles(0, dark + 90_000, run.at(31, 0.3), note="bad idle headers on lane 0 after rst_n")
+    relock = run.dirty_idles(0, dark + 90_000, run.at(31) - round(20 * SLOT_PS), note="bad idle headers on lane 0 after rst_n")
     run.reset(dark, 20_000, relock_ps=relock, note="rst_n while lane 0 is dark")
     return run
 
 
 def wrap():
-    run = Scenario("wrap", first_epoch=0xFFFFFFF4, epochs=36, seed=0x5EED000A, lanes=skewed(2))
+    run = Scenario("wrap", first_epoch=0xFFFFFFF4, epochs=51, seed=0x5EED000A, lanes=skewed(2))
     run.gap(2, run.at(16, 0.3), 16)
     numbers = Numbers(10)
     beams = [Beam(straight_slots(), 3, mixed_pairs(numbers, 1)), Beam(straight_slots(12), 250, clamp_pairs(numbers))]
@@ -301,6 +317,12 @@ def wrap():
     # oldest entry of the full buffer moves on by five at each episode, so every entry is oldest once.
     for index in range(8):
         run.fill(2, run.at(22 + 1.5 * index, 0.3), 27, 21, note="lane 2's elastic buffer full")
+
+    # An overflow of one lane alone shows only through its own lane_locked, because the lane
+    # writes no error block for the blocks it loses. Lane 0 runs four blocks behind lane 2, so
+    # it needs a longer lead.
+    run.fill(2, run.at(37, 0.3), 27, 26, note="lane 2's elastic buffer overflows", overflow=True)
+    run.fill(0, run.at(44, 0.3), 40, 32, note="lane 0's elastic buffer overflows", overflow=True)
     return run
 
 

@@ -19,6 +19,8 @@ SLOT_PS = 2_424.2424              # lane slot at 412.5 MHz
 BLOCK_PS = 2_500                  # two samples at 800 MSa/s
 IDLE_SPACING = 33                 # slots from one idle block to the next at 0 ppm
 FILL_HOLD = 12                    # slots for the front end, pop loop and pointer crossing
+FILL_OVERFLOW = 22                # fill lead that overflows the elastic buffer
+HEADER_REACH_PS = 200_000         # event time to the targeted block, at most 66 slots
 
 # CASE FILE LAYOUT, 64-BIT WORDS
 EVENT_BASE = 0x040
@@ -49,6 +51,13 @@ EVENT_BAD_SPREAD = 5
 EVENT_OUTAGE = 6
 EVENT_DIRTY_IDLES = 7
 EVENT_FILL = 8
+EVENT_BAD_HEADER = 9
+
+# BLOCKS AN INVALID HEADER CAN HIT
+TARGET_DATA = 1
+TARGET_IDLE = 2
+TARGET_AM = 3
+TARGET_NAMES = {TARGET_DATA: "data", TARGET_IDLE: "idle", TARGET_AM: "AM"}
 
 # HEADER FLAGS
 RUN_SCAN_CLOCK = 1
@@ -85,7 +94,7 @@ class Packet:
 class Disruption:
     time_ps: int
     until_ps: int
-    kind: str                     # "align" or "reset"
+    kind: str                     # "align", "header" or "reset"
     lanes: tuple = (0, 1, 2, 3)
     note: str = ""
     packet: object = None
@@ -237,10 +246,12 @@ class Scenario:
 
     def bad_idle(self, time_ps, cycles=15, note="pause and bad idle header"):
         """Every lane holds rx_valid low for some cycles and then sends one idle block with
-        a bad header. One bad header in a window must not unlock a lane, and the idle block
-        carries no sample, so the output runs on."""
+        a bad header. One bad header in a window must not unlock a lane, but the slot's kind
+        is unknown, so every lane raises an alignment error and the lanes realign."""
         for lane in range(4):
             self.events.append((EVENT_BAD_IDLE, lane, time_ps, cycles))
+        self.disruptions.append(Disruption(time_ps, time_ps + HEADER_REACH_PS, "header", (0, 1, 2, 3), note, None,
+                                           time_ps, time_ps + HEADER_REACH_PS))
         self.notes.append(f"{note}: every lane, {cycles} cycles from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)}")
 
     def overflow(self, lane, time_ps, cycles, note="elastic buffer overflow"):
@@ -258,15 +269,37 @@ class Scenario:
                                            time_ps, settle))
         self.notes.append(f"{note}: lane {lane} silent for {cycles} cycles from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)}")
 
-    def fill(self, lane, time_ps, cycles, lead, note="elastic buffer filled"):
+    def fill(self, lane, time_ps, cycles, lead, note="elastic buffer filled", overflow=False):
         """Every lane holds rx_valid low for some cycles, this one lead cycles after the
         others. It gains lead blocks on them while no pop can be made, and its elastic buffer
         takes what the deskew FIFO cannot. It must stay paused until the pops are back. Each
-        lane comes back with the same backlog, so the skew is as before."""
+        lane comes back with the same backlog, so the skew is as before. A lead of 22 or more
+        overflows the buffer, and the lane alone unlocks and relocks once it sends again."""
         if not FILL_HOLD <= lead < cycles:
             raise ScheduleError(f"{self.name}: {note} must pause lane {lane} before the others return and until the pops are back")
+        if overflow != (lead >= FILL_OVERFLOW):
+            raise ScheduleError(f"{self.name}: {note} needs a lead of {FILL_OVERFLOW} or more exactly when it overflows")
         self.events.append((EVENT_FILL, lane, time_ps, cycles, lead))
+        if overflow:
+            until = time_ps + round((lead + cycles) * SLOT_PS)
+            self.disruptions.append(Disruption(time_ps, until, "align", (lane,), note, None, until))
         self.notes.append(f"{note}: every lane paused for {cycles} cycles from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)}, lane {lane} {lead} cycles later")
+
+    def bad_header(self, lane, time_ps, target, header, note="invalid header"):
+        """One invalid sync header on the lane's first block of the target kind from time_ps.
+        The lane stays locked, but the kind of the slot is lost, so the alignment must fail
+        before any later block of the lane is popped. An AM is hit at the next epoch start."""
+        if header not in (0b00, 0b11) or target not in TARGET_NAMES:
+            raise ScheduleError(f"{self.name}: {note} needs header 00 or 11 on a data, idle or AM block")
+        block_ps = time_ps
+        if target == TARGET_AM:
+            block_ps = self.at(self.epoch_of(time_ps) + 1)
+            if block_ps - time_ps > HEADER_REACH_PS:
+                raise ScheduleError(f"{self.name}: {note} starts too long before its AM")
+        self.events.append((EVENT_BAD_HEADER, lane, time_ps, target << 8 | header))
+        self.disruptions.append(Disruption(block_ps, block_ps + HEADER_REACH_PS, "header", (lane,), note, None,
+                                           block_ps, block_ps + HEADER_REACH_PS))
+        self.notes.append(f"{note}: header {header:02b} on lane {lane}'s next {TARGET_NAMES[target]} block from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)}")
 
     def outage(self, lane, time_ps, cycles, note="link outage"):
         """rx_valid low for some cycles, and the blocks due meanwhile are lost, so the lane
@@ -279,16 +312,20 @@ class Scenario:
     def dirty_idles(self, lane, time_ps, until_ps, note="bad idle headers"):
         """Bad headers on every idle block of the lane. Idle blocks come every 33 slots at
         0 ppm and 66 around an AM, so a lane out of lock can start its 64 good headers no
-        earlier than the last idle block before the first AM. Returns that time."""
+        earlier than the last idle block before the first AM. Returns that time.
+
+        They end after that idle block and well before the AM. A lane that kept its lock
+        would realign the lanes at every bad header, and one after the AM would hide it."""
         first_am = self.at(self.epoch_of(time_ps) + 1)
+        last_idle = first_am - round((IDLE_SPACING + 1) * SLOT_PS)
         if self.lanes[lane].ppm != 0 or self.lanes[lane].gap_every != 0:
             raise ScheduleError(f"{self.name}: {note} needs a lane at 0 ppm with no rx gaps")
-        if until_ps < first_am + round(2 * IDLE_SPACING * SLOT_PS):
-            raise ScheduleError(f"{self.name}: {note} ends before the lane is past its first AM")
+        if not last_idle < until_ps <= first_am - round(16 * SLOT_PS):
+            raise ScheduleError(f"{self.name}: {note} must end between the last idle block before the first AM and the AM")
         self.events.append((EVENT_DIRTY_IDLES, lane, time_ps, until_ps - time_ps))
         self.lane_free[lane] = max(self.lane_free[lane], until_ps + 100_000)
         self.notes.append(f"{note}: lane {lane} from phase {self.phase_of(time_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(time_ps)} to phase {self.phase_of(until_ps) / EPOCH_PS:.2f} of epoch +{self.epoch_of(until_ps)}")
-        return first_am - round((IDLE_SPACING + 1) * SLOT_PS)
+        return last_idle
 
     def reset(self, time_ps, duration_ps, note="rst_n", relock_ps=None):
         """relock_ps holds back the lanes' lock when a lane's stimulus keeps it out of lock after rst_n."""
@@ -322,9 +359,10 @@ class Scenario:
     # EXPECTATIONS
     def required(self):
         epochs = set(range(self.required_from, self.epochs))
+        reach = {"header": 4, "align": 5, "reset": 9}
         for disruption in self.disruptions:
             low = self.epoch_of(disruption.time_ps - 300_000)
-            high = self.epoch_of(disruption.settle_ps or disruption.time_ps) + (5 if disruption.kind == "align" else 9)
+            high = self.epoch_of(disruption.settle_ps or disruption.time_ps) + reach[disruption.kind]
             epochs -= set(range(low, high + 1))
         return epochs
 
@@ -341,14 +379,19 @@ class Scenario:
         """Epochs in which beam_valid cannot be high yet.
 
         A release needs every lane locked and then an AM, and beam_valid rises
-        two epochs after the release epoch at the earliest."""
+        two epochs after the release epoch at the earliest. After an invalid header
+        the lanes stay locked, and the next AM is the first that can release, but the
+        stream runs on until the hit slot, which can be in the next epoch."""
         def first_release(relock_ps):
             return -((self.t0 + 10_000 - relock_ps - LOCK_PS) // EPOCH_PS)
 
         start = max(max(lane.start_ps for lane in self.lanes), RESET_RELEASE_PS)
         epochs = set(range(0, first_release(start) + 2))
         for disruption in self.disruptions:
-            epochs |= set(range(self.epoch_of(disruption.time_ps) + 1, first_release(disruption.relock_ps) + 2))
+            if disruption.kind == "header":
+                epochs |= set(range(self.epoch_of(disruption.settle_ps) + 1, self.epoch_of(disruption.time_ps) + 3))
+            else:
+                epochs |= set(range(self.epoch_of(disruption.time_ps) + 1, first_release(disruption.relock_ps) + 2))
         return epochs
 
     def datapath(self):

@@ -10,9 +10,12 @@ from model.coding import (
     data_payload, decode_payload, idle_payload, lane_reset_words, pointing_words,
 )
 from model.datapath import Beam, Datapath, fractional_delay, sample, straight_slots, tree_word
-from model.runs import MU_UNIT, SIDEREAL_RATE, Numbers, crossing, mixed_pairs
+from model.runs import (
+    MU_UNIT, SIDEREAL_RATE, Numbers, crossing, lock_loss, mixed_pairs, ppm_fast_late, ppm_slow_late,
+)
 from model.scenario import (
-    EVENT_BAD_IDLE, EVENT_BAD_SPREAD, EVENT_DIRTY_IDLES, EVENT_FILL, EVENT_OUTAGE, Lane, Scenario, ScheduleError,
+    EVENT_BAD_HEADER, EVENT_BAD_IDLE, EVENT_BAD_SPREAD, EVENT_DIRTY_IDLES, EVENT_FILL, EVENT_OUTAGE, SLOT_PS,
+    TARGET_AM, TARGET_DATA, TARGET_IDLE, Lane, Scenario, ScheduleError,
 )
 from model.tracker import D_MAX, RATE_MAX, RATE_MIN, Pair, from_physical
 
@@ -251,11 +254,65 @@ def test_overflow_waits_for_the_silent_lane():
         run.overflow(1, run.at(20, 0.3), 16)
 
 
-def test_bad_idle_leaves_every_epoch_required():
+def test_bad_idle_realigns_every_lane():
     run = Scenario("bad_idle", first_epoch=3, epochs=20, seed=1)
     run.bad_idle(run.at(13, 0.3))
     assert [event[0] for event in run.events] == [EVENT_BAD_IDLE] * 4
-    assert run.required() == set(range(8, 20))
+    assert run.disruptions[0].lanes == (0, 1, 2, 3)
+    assert run.required() == set(range(8, 13)) | set(range(18, 20))
+    assert 13 in run.incomplete() and {14, 15} <= run.forbidden()
+
+
+# INVALID HEADERS WHILE LOCKED
+@pytest.mark.parametrize("phase, last_open, forbidden", [(0.3, 17, {14, 15}), (0.9, 18, {15})])
+def test_bad_data_header_bounds(phase, last_open, forbidden):
+    run = Scenario("header", first_epoch=3, epochs=30, seed=1)
+    run.bad_header(2, run.at(13, phase), TARGET_DATA, 0b11)
+    assert run.events == [(EVENT_BAD_HEADER, 2, run.at(13, phase), TARGET_DATA << 8 | 0b11)]
+    # The lanes stay locked, so the AM of epoch 14 can release and beam_valid can rise at 16.
+    # A block hit late may lie in epoch 14, and the stream then runs on into it.
+    assert run.forbidden() - {0, 1} == forbidden
+    assert 12 in run.required() and last_open + 1 in run.required()
+    assert not set(range(13, last_open + 1)) & run.required()
+    assert (13 in run.incomplete()) == (phase < 0.5)
+
+
+def test_bad_am_header_hits_the_next_epoch():
+    run = Scenario("header", first_epoch=3, epochs=30, seed=1)
+    run.bad_header(1, run.at(13, 0.95), TARGET_AM, 0b00)
+    disruption = run.disruptions[0]
+    assert disruption.time_ps == run.at(14) and disruption.kind == "header"
+    assert 14 in run.incomplete() and 13 not in run.incomplete()
+    assert {15, 16} <= run.forbidden() and 19 in run.required() and 18 not in run.required()
+    with pytest.raises(ScheduleError):
+        run.bad_header(1, run.at(20, 0.5), TARGET_AM, 0b00)
+
+
+def test_bad_header_needs_an_invalid_header():
+    run = Scenario("header", first_epoch=3, epochs=30, seed=1)
+    for header in (0b01, 0b10):
+        with pytest.raises(ScheduleError):
+            run.bad_header(0, run.at(13, 0.5), TARGET_IDLE, header)
+    with pytest.raises(ScheduleError):
+        run.bad_header(0, run.at(13, 0.5), 0, 0b00)
+
+
+@pytest.mark.parametrize("factory, target", [(ppm_fast_late, TARGET_DATA), (lock_loss, TARGET_IDLE),
+                                             (ppm_slow_late, TARGET_AM)])
+def test_header_runs_cover_every_lane_and_header(factory, target):
+    run = factory()
+    run.validate()
+    hits = [event for event in run.events if event[0] == EVENT_BAD_HEADER]
+    assert sorted((lane, argument & 3) for _, lane, _, argument in hits) == [
+        (lane, header) for lane in range(4) for header in (0b00, 0b11)]
+    assert all(argument >> 8 == target for *_, argument in hits)
+    # The stream runs whole through one of the two epochs ahead of each hit slot, and is back
+    # five epochs after it.
+    required = run.required()
+    for disruption in run.disruptions:
+        if disruption.note.startswith("invalid header"):
+            epoch = run.epoch_of(disruption.time_ps)
+            assert {epoch - 1, epoch - 2} & required and run.epoch_of(disruption.settle_ps) + 5 in required
 
 
 def test_lock_loss_on_idle_blocks():
@@ -269,15 +326,16 @@ def test_dark_lane_holds_back_the_release():
     run = Scenario("dark", first_epoch=3, epochs=30, seed=1)
     dark = run.at(20, 0.5)
     run.outage(0, dark - 12_000, 40)
-    relock = run.dirty_idles(0, dark + 90_000, run.at(21, 0.3))
+    relock = run.dirty_idles(0, dark + 90_000, run.at(21) - round(20 * SLOT_PS))
     run.reset(dark, 20_000, relock_ps=relock)
     assert [event[0] for event in run.events] == [EVENT_OUTAGE, EVENT_DIRTY_IDLES, 1]
     # Lane 0 can lock only after the AM of epoch 21, so the release is at 22 at the earliest.
     assert {21, 22, 23} <= run.forbidden() and 24 not in run.forbidden()
     assert 20 in run.incomplete()
-    assert run.lane_free[0] > run.at(21, 0.3)
-    with pytest.raises(ScheduleError):
-        run.dirty_idles(0, dark + 90_000, run.at(21, 0.05))
+    assert run.lane_free[0] > run.at(21)
+    for until in (run.at(21, 0.05), run.at(21) - round(10 * SLOT_PS), relock):
+        with pytest.raises(ScheduleError):
+            run.dirty_idles(0, dark + 90_000, until)
 
 
 def test_dirty_idles_need_a_steady_lane():
@@ -298,6 +356,18 @@ def test_fill_leaves_every_epoch_required():
         run.fill(2, run.at(15, 0.3), 27, 8)
     with pytest.raises(ScheduleError):
         run.fill(2, run.at(15, 0.3), 20, 21)
+    with pytest.raises(ScheduleError):
+        run.fill(2, run.at(15, 0.3), 27, 22)
+
+
+def test_fill_overflow_realigns_the_lane():
+    run = Scenario("fill", first_epoch=3, epochs=30, seed=1)
+    run.fill(0, run.at(13, 0.3), 27, 26, overflow=True)
+    disruption = run.disruptions[0]
+    assert disruption.lanes == (0,) and disruption.kind == "align"
+    assert 13 in run.incomplete() and 12 in run.required() and not set(range(13, 19)) & run.required()
+    with pytest.raises(ScheduleError):
+        run.fill(0, run.at(20, 0.3), 27, 21, overflow=True)
 
 
 def test_lane_reset_mask_reaches_the_case_file():
