@@ -105,7 +105,7 @@ Partition ports (``bf_lane``)
    * - ``lane_locked``
      - out
      - 1
-     - block lock, in ``core_clk``
+     - block lock, in ``core_clk``; low for one cycle when a block with an invalid header is read from the elastic buffer
    * - ``dsk_level``
      - out
      - 5
