@@ -102,9 +102,25 @@ foreach inst [$block getInsts] {
 # REGISTER TREE
 # The stock builder, from the ports, with the partitions off: it balances the branches behind
 # the clock gates against the free ones, which it does not do for a list of nets.
+# The builder scales each axis of the sinks' box to one and the diameter by the shorter side. The
+# registers fill a band about 300 by 35 um, so 30 um allowed leaves of 260 um along the band.
+# The diameter is therefore given at the band's aspect ratio, which holds the long side to 30 um.
+set sink_xs {}
+set sink_ys {}
+foreach iterm [$register_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  lappend sink_xs $x
+  lappend sink_ys $y
+}
+set sink_width [expr {[tcl::mathfunc::max {*}$sink_xs] - [tcl::mathfunc::min {*}$sink_xs]}]
+set sink_height [expr {[tcl::mathfunc::max {*}$sink_ys] - [tcl::mathfunc::min {*}$sink_ys]}]
+set cluster_diameter [expr {$clock_cluster_diameter * min($sink_width, $sink_height) / double(max($sink_width, $sink_height))}]
+puts [format "Clock: register sinks span %.1f by %.1f um, cluster diameter given as %.2f um" \
+  [ord::dbu_to_microns $sink_width] [ord::dbu_to_microns $sink_height] $cluster_diameter]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets -apply_ndr none
+  -sink_clustering_max_diameter $cluster_diameter -balance_levels -repair_clock_nets -apply_ndr none
 
 # Each SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds the
 # register tree's nearest leaf buffer, so it is clocked with that leaf's registers. Hung on the
