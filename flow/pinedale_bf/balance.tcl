@@ -7,6 +7,11 @@ set balance_trunk [dict get {func clock_trunk shift scan_trunk} $::env(SIGNOFF_M
 set balance_prefix [dict get {func clock_delay shift scan_delay} $::env(SIGNOFF_MODE)]
 set balance_side [dict get {func -3.0 shift 3.0} $::env(SIGNOFF_MODE)]   ;# um from the mux pin's cell
 
+# In shift the top's registers lead the partitions by about 30 ps. The partitions' outputs into the
+# top's registers were the shift hold misses that remained once the chains followed the tree, and
+# the top's outputs into the partitions have over 50 ps of hold to spare. Shift setup has 600 ps.
+set balance_lead [dict get {func 0.0 shift 30.0} $::env(SIGNOFF_MODE)]   ;# ps
+
 proc lane_latency {pin} {
   global macro_libs
   set file [open [lindex [dict get $macro_libs slow] end]]

@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 propagate_clocks
 estimate_parasitics -placement
 set gap [balance_gap]
-set_chain [expr {max(0, [chain_length] + round($gap / $clock_delay_step))}]
+set_chain [expr {max(0, [chain_length] + round(($gap - $balance_lead) / $clock_delay_step))}]
 
 global_connect
 detailed_placement
