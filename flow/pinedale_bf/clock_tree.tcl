@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
 # The stock builder, from the ports, with the partitions off: it balances the branches behind
 # the clock gates against the free ones, which it does not do for a list of nets.
 # The builder scales each axis of the sinks' box to one and the diameter by the shorter side. The
-# registers fill a band about 300 by 35 um, so 30 um allowed leaves of 260 um along the band.
+# registers fill a band of 412 by 54 um, so 30 um let a leaf run about 230 um along the band.
 # The diameter is therefore given at the band's aspect ratio, which holds the long side to 30 um.
 set sink_xs {}
 set sink_ys {}
