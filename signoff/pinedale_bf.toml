@@ -1,4 +1,4 @@
-include = "signoff/pinedale_bf.limits.toml"
+include = ["signoff/pinedale_bf.limits.toml", "signoff/pinedale_bf_bumps.toml"]
 design = "designs/pinedale_bf.json"
 
 [files]

@@ -35,6 +35,8 @@ set clock_layers M4-M7
 set grid_top_layer M9
 set strap_pitch 5.4
 set upper_strap_pitch 21.6
+set bump_pitch 40.0                     ;# each rail, from the chip's bump map
+set bump_pad 16.0
 
 # PLACEMENT
 set place_density 0.65
