@@ -24,8 +24,27 @@ add_pdn_connect -grid core -layers {M2 M5}
 if {$grid_top_layer eq "M9"} {
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $upper_strap_pitch -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $upper_strap_pitch -offset 2.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $upper_strap_pitch -offset 2.0
+
+  # M8 carries no signal, so it is filled with straps of both nets at the least wide-metal spacing.
+  # A spacing of 1.04 um rather than 1.0 keeps the straps on the 0.08 um track grid.
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.04 -pitch 5.28 -offset 2.0
+
+  # BUMP COLUMNS
+  # The chip's VDD and VSS bump columns alternate at half the rail pitch, centred on the die. Each
+  # column gets a group of six M9 straps of its own net, all under the pad, so that every bump
+  # lands on its full width of M9. Between the groups there is no M9.
+  set die [[ord::get_db_block] getDieArea]
+  set die_width [ord::dbu_to_microns [$die dx]]
+  set core_west [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+  set columns [expr {int(($die_width - $bump_pad) / ($bump_pitch / 2)) + 1}]
+  set first_column [expr {($die_width - ($columns - 1) * $bump_pitch / 2) / 2 - $core_west}]
+  set first_column [expr {round($first_column / 0.08) * 0.08}]
+  foreach {net column} [list VDD $first_column VSS [expr {$first_column + $bump_pitch / 2}]] {
+    foreach shift {-6.6 -3.96 -1.32 1.32 3.96 6.6} {
+      add_pdn_stripe -grid core -layer M9 -nets $net -width 1.6 -pitch $bump_pitch -offset [expr {$column + $shift}]
+    }
+  }
+
   add_pdn_connect -grid core -layers {M5 M6}
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
