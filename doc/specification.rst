@@ -316,7 +316,53 @@ Floorplan and clocking
 * Each ``rx_clk`` goes straight from its pin into its partition, 350 ps at most to any register and 80 ps of skew. The shallow tree also keeps the 0.30 ns input hold.
 * Scan clock muxes (``bf_clock_mux``) sit at each tree root. One chain per domain: ``scan_in[2k]`` is lane k's rx chain, ``scan_in[2k+1]`` its core chain, and 8 and 9 are the top's. Clock gates are ``bf_clock_gate`` over the kit's ICG with its test enable on ``scan_en``.
 
-Static IR drop is shared as 1% in each partition and 2% at the top, against 3% per rail, with 3 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeram7_128x64``.
+Power grid
+----------
+
+The chip feeds the block from flip-chip bumps with 16 um pads, 40 um apart on each rail. VDD and VSS columns alternate every 20 um, every column has a bump in each row, and the array is centred on the top's die. The top's die of 448.848 x 114.750 um holds 22 columns and 3 rows, so 33 bumps a rail.
+
+The top's M9 straps stand under the bump columns, and a filled M8 spreads the bumps' current across the die. M7 and the layers below keep their earlier pitch, so that the top's routing layers lose no tracks to the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Strap width (um)
+     - Pitch for each net (um)
+     - Notes
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - vias down to the rails; reaches the SRAMs' M4 pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - lands on the partitions' M5 pins
+   * - M7
+     - vertical
+     - 0.544
+     - 21.6
+     -
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.28
+     - both nets alternate, 1.04 um apart
+   * - M9
+     - vertical
+     - 1.6
+     - 40
+     - three straps 5.28 um apart under each bump column of the net, none between the columns
+
+Static IR drop is shared as 1% in each partition and 2% at the top, against 3% per rail, with 3 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeram7_128x64``. Sign-off feeds the top at its bumps. ``scripts/bump_sources.py`` reads the M9 straps from the routed DEF and writes, for each bump, points along the straps of its net under the pad into ``signoff/pinedale_bf_bumps.toml``. The list must be made again whenever the grid or the die changes, since sign-off refuses a point that lies on no strap.
 
 RTL freeze
 ----------

@@ -31,8 +31,9 @@ if {$grid_top_layer eq "M9"} {
 
   # BUMP COLUMNS
   # The chip's VDD and VSS bump columns alternate at half the rail pitch, centred on the die. Each
-  # column gets a group of six M9 straps of its own net, all under the pad, so that every bump
-  # lands on its full width of M9. Between the groups there is no M9.
+  # column gets three M9 straps of its own net, all under the pad, and there is no M9 between the
+  # groups. pdngen silently drops a strap that stands 1.04 um from another of its group, so six
+  # straps at 2.64 um come out as these three at 5.28 um.
   set die [[ord::get_db_block] getDieArea]
   set die_width [ord::dbu_to_microns [$die dx]]
   set core_west [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
@@ -40,7 +41,7 @@ if {$grid_top_layer eq "M9"} {
   set first_column [expr {($die_width - ($columns - 1) * $bump_pitch / 2) / 2 - $core_west}]
   set first_column [expr {round($first_column / 0.08) * 0.08}]
   foreach {net column} [list VDD $first_column VSS [expr {$first_column + $bump_pitch / 2}]] {
-    foreach shift {-6.6 -3.96 -1.32 1.32 3.96 6.6} {
+    foreach shift {-6.6 -1.32 3.96} {
       add_pdn_stripe -grid core -layer M9 -nets $net -width 1.6 -pitch $bump_pitch -offset [expr {$column + $shift}]
     }
   }
