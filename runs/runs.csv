@@ -16,3 +16,4 @@ r11,lane at 58% with LVT clock buffers,bf_lane,sign-off PASS,153.8,0.0,8.3,0,0,3
 r12,top on propagated clock estimates with a scan H,pinedale_bf,sign-off FAIL (crossings ir electrical clocks),83.4,0.0,9.0,0,0,3595.0,27358
 r13,top with per-mode clocks held by case analysis,pinedale_bf,sign-off FAIL (ir pending row; open clocks electrical),90.1,0.0,16.3,0,0,3622.0,27720
 r14,top with the routed ECO,pinedale_bf,sign-off PASS,92.6,0.0,19.4,0,0,3656.8,28176
+r17,top IR drop fed from the bumps with M9 under the bump columns,pinedale_bf,routed; partial sign-off PASS (grid power ir routing drc lvs slack),91.8,0.0,19.2,0,0,3656.8,28177
