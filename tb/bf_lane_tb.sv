@@ -9,6 +9,8 @@ module bf_lane_tb;
   localparam int LOCK_RX_CYCLES = 60;        // lane_locked stays low this long after a reset, at least
   localparam real RX_NOMINAL_NS = 2.424;
   localparam longint WATCHDOG_NS = 200000;
+  localparam int WINDOW_BLOCKS = 64;         // lock window, in valid blocks
+  localparam int LOCK_LEAD = 2;              // window position of the block sent as lane_locked rises
 
   // DUT PORTS
   logic                   rx_clk;
@@ -94,6 +96,24 @@ module bf_lane_tb;
   longint      checked_samples;
   longint      checked_blocks;
   int          resets_seen;
+
+  // Invalid headers while locked
+  longint      sent_blocks;                  // valid blocks sent
+  longint      lock_block;                   // sent_blocks when lane_locked last rose from a lock
+  bit          lock_pending;                 // a lock is due, and lock_block is not yet known
+  int          fault_position;               // window position of the next fault episode
+  int          fault_gaps;                   // rx_valid low slots, with invalid headers on the bus
+  int          fault_headers;                // then idle blocks with invalid headers in a row
+  bit          fault_relock;                 // then idle blocks enough to lock again
+  bit          fault_requested;
+  int          gap_left;
+  int          bad_left;
+  longint      errors_sent;
+  bit          lock_watch;                   // count the cycles with lane_locked low
+  longint      low_cycles;
+  int          low_run;
+  int          longest_low;
+  int          max_low_run;                  // longer runs fail while watching
 
   // SAMPLES AND CODING
   function automatic logic [31:0] mix32(input logic [31:0] value);
@@ -185,9 +205,31 @@ module bf_lane_tb;
     forever begin
       @(posedge rx_clk);
       #0.5;
+      if (fault_requested && !lock_pending &&
+          (sent_blocks - lock_block + LOCK_LEAD) % WINDOW_BLOCKS == fault_position) begin
+        gap_left = fault_gaps;
+        bad_left = fault_headers;
+        fault_requested = 1'b0;
+      end
+
+      // Gap slots carry invalid headers, which only valid blocks may count.
+      if (gap_left > 0) begin
+        gap_left--;
+        rx_valid = 1'b0;
+        rx_header = gap_left % 2 == 0 ? 2'b11 : 2'b00;
+        rx_data = {2{mix32(32'(gap_left))}};
+        continue;
+      end
+
       header = HDR_CTRL;
       payload = {56'b0, TYPE_IDLE};
-      if (idle_left > 0) begin
+      if (bad_left > 0) begin
+        header = bad_left % 2 == 0 ? 2'b00 : 2'b11;
+        bad_left--;
+        errors_sent++;
+        if (bad_left == 0 && fault_relock)
+          idle_left = IDLE_RUN;
+      end else if (idle_left > 0) begin
         idle_left--;
       end else if (config_left > 0) begin
         payload = {24'b0, config_count, TYPE_CONFIG};
@@ -219,6 +261,7 @@ module bf_lane_tb;
       end
       scrambled = scramble(state, payload);
       state = scrambled[121:64];
+      sent_blocks++;
       rx_valid = 1'b1;
       rx_header = header;
       rx_data = scrambled[63:0];
@@ -241,6 +284,24 @@ module bf_lane_tb;
                        dsk_level, dsk_head_am, ctl_valid, tap_valid));
       if ((quiet || cycle <= unlocked_until) && lane_locked)
         fail("lane_locked high during a reset or before the lane can have locked again");
+
+      // Lock status
+      if (lane_locked && lock_pending && !quiet) begin
+        lock_block = sent_blocks;
+        lock_pending = 1'b0;
+      end
+      if (lock_watch) begin
+        if (!lane_locked) begin
+          low_cycles++;
+          low_run++;
+          if (low_run > longest_low)
+            longest_low = low_run;
+          if (low_run > max_low_run)
+            fail($sformatf("lane_locked low for %0d cycles in a row, at most %0d expected", low_run, max_low_run));
+        end else begin
+          low_run = 0;
+        end
+      end
 
       // Control port
       if (ctl_valid) begin
@@ -362,6 +423,7 @@ module bf_lane_tb;
     dsk_pop = 1'b0;
     epoch_swap = 1'b0;
     quiet = 1'b1;
+    lock_pending = 1'b1;
     forget();
   endtask
 
@@ -425,6 +487,46 @@ module bf_lane_tb;
       @(negedge core_clk);
   endtask
 
+  // INVALID HEADERS
+  // Each episode starts at a window position counted from the rise of lane_locked, which lags
+  // the lock by a few blocks. The count can be off by a block across rx_ppm, so every episode
+  // keeps well clear of a window boundary.
+  task automatic fault(input int position, input int gaps, input int headers, input bit relock);
+    fault_position = position;
+    fault_gaps = gaps;
+    fault_headers = headers;
+    fault_relock = relock;
+    fault_requested = 1'b1;
+    while (fault_requested || gap_left != 0 || bad_left != 0)
+      @(negedge core_clk);
+  endtask
+
+  // Every invalid header read must show as exactly one cycle of lane_locked low, and samples
+  // must keep flowing past it.
+  task automatic settle_locked(input string label);
+    longint samples;
+    samples = checked_samples;
+    repeat (300) @(negedge core_clk);
+    if (low_cycles != errors_sent)
+      fail($sformatf("%s: lane_locked low for %0d cycles after %0d invalid headers", label, low_cycles, errors_sent));
+    if (!lane_locked)
+      fail($sformatf("%s: lane_locked low after the invalid headers", label));
+    wait_samples(20);
+    if (checked_samples < samples + 20)
+      fail($sformatf("%s: samples stopped", label));
+    $display("%s: %0d invalid headers, lane_locked low for %0d cycles, longest %0d", label, errors_sent,
+             low_cycles, longest_low);
+  endtask
+
+  task automatic watch_lock(input int max_run);
+    errors_sent = 0;
+    low_cycles = 0;
+    low_run = 0;
+    longest_low = 0;
+    max_low_run = max_run;
+    lock_watch = 1'b1;
+  endtask
+
   // WATCHDOG
   initial begin
     #(real'(WATCHDOG_NS));
@@ -457,6 +559,14 @@ module bf_lane_tb;
     quiet = 1'b0;
     quiet_until = 0;
     unlocked_until = 0;
+    sent_blocks = 0;
+    lock_block = 0;
+    lock_pending = 1'b1;
+    fault_requested = 1'b0;
+    gap_left = 0;
+    bad_left = 0;
+    errors_sent = 0;
+    lock_watch = 1'b0;
     forget();
     started = 1'b1;
 
@@ -488,6 +598,43 @@ module bf_lane_tb;
     lane_reset = 1'b0;
     repeat (3) @(negedge core_clk);
     pulse_rst_n(6, 3);
+    wait_samples(200);
+
+    // Fifteen gap slots with invalid headers and then one invalid header, twice, in windows of
+    // their own. Only the last header of each is counted, so the lane stays locked.
+    watch_lock(1);
+    fault(16, 15, 1, 1'b0);
+    fault(16, 15, 1, 1'b0);
+    settle_locked("invalid headers after rx_valid gaps");
+
+    // One invalid header in each of 17 windows in a row, each window counting afresh
+    watch_lock(1);
+    for (int i = 0; i < 17; i++)
+      fault(32, 0, 1, 1'b0);
+    settle_locked("one invalid header in each of 17 windows");
+
+    // Fifteen in one window
+    watch_lock(15);
+    fault(20, 0, 15, 1'b0);
+    settle_locked("15 invalid headers in one window");
+
+    // Sixteen in one window unlock the lane, which locks again on the idle blocks after them
+    watch_lock(1000);
+    fault(20, 0, 16, 1'b1);
+    repeat (2000) begin
+      if (low_run >= 50)
+        break;
+      @(negedge core_clk);
+    end
+    if (low_run < 50)
+      fail("16 invalid headers in one window and the lane still locked");
+    lock_pending = 1'b1;
+    while (lock_pending)
+      @(negedge core_clk);
+    lock_watch = 1'b0;
+    if (longest_low < 100)
+      fail($sformatf("16 invalid headers in one window left lane_locked low for only %0d cycles", longest_low));
+    $display("16 invalid headers in one window: lane_locked low for %0d cycles", longest_low);
     wait_samples(200);
 
     $display("%0d resets, %0d samples and %0d control blocks compared", resets_seen, checked_samples, checked_blocks);
