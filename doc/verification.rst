@@ -83,6 +83,26 @@ The lane carries an AM every 32 data blocks and an idle after every eighth. Ever
 * a lane reset;
 * a lane reset with a six-cycle ``rst_n`` three cycles after it, which must end the lane reset as well.
 
+After the last reset the bench puts invalid headers on the locked lane. The top realigns the lanes at every invalid header, so a run at the top would spend about three epochs on each. At the partition's ports they cost nothing, and the block lock can be held to the 16-in-a-window rule of the specification ("Block lock"). Each episode starts at a given position in the 64-block window, counted from the rise of ``lane_locked``, and every invalid header goes on an idle block, so no data is lost:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Episode
+     - Expected
+   * - 15 slots with ``rx_valid`` low and invalid headers on the bus, then one idle block with an invalid header, twice, in windows of their own
+     - lane stays locked
+   * - one invalid header in each of 17 windows in a row
+     - lane stays locked
+   * - 15 invalid headers in a row, inside one window
+     - lane stays locked
+   * - 16 invalid headers in a row, inside one window, then 100 idle blocks
+     - lane unlocks and locks again on the idle blocks
+
+While the lane stays locked, every invalid header read from the elastic buffer must take ``lane_locked`` low for exactly one cycle, and the count of such cycles must equal the count of headers sent. Samples must keep flowing and match the sequence. After the last episode ``lane_locked`` must stay low for at least 100 cycles (156 were seen at both ppm values) and then rise again.
+
+The window position of the block sent as ``lane_locked`` rises (two) was read from a debug copy of the bench that printed the lock's window count, so this stimulus rests on the RTL. The episodes keep at least 16 blocks clear of a window boundary, which covers an error of a block or two. A change that moves the boundary further makes the last episode straddle two windows and fail.
+
 Each reset after the first follows a burst of ten configuration blocks and a pause, so that every elastic buffer entry holds a control block when it comes. Each is checked as follows:
 
 * From the third edge after ``rst_n`` falls, or the second after ``lane_reset`` is sampled, until 150 cycles after the reset ends, ``dsk_level``, ``dsk_head_am``, ``ctl_valid`` and ``tap_valid`` are zero. ``lane_locked`` stays low for at least 60 ``rx_clk`` cycles after the reset ends.
@@ -113,6 +133,8 @@ Figures from ``signoff run signoff/pinedale_bf.toml`` and ``signoff run signoff/
 
 The fourth column is the invalid header change with its runs (``-j 3``), without the extra benches. Its draw differs in the lines that the change touched, because the draw follows the text of each expression.
 
+The fifth column adds the invalid header episodes to ``tb/bf_lane_tb.sv``, at commit 238360c for both levels (``build/signoff/mut_lane`` and ``build/signoff/mut_top``, ``-j 3``, run one after the other). The top's sources and draw are those of the fourth column, so its figures differ only in the simulation time. The lane's figures again include the extra benches, with those of the top's bench alone in parentheses.
+
 .. list-table::
    :header-rows: 1
 
@@ -122,8 +144,10 @@ The fourth column is the invalid header change with its runs (``-j 3``), without
      - with the new episodes
      - with the lane benches
      - invalid headers
+     - lane header episodes
    * - ``bench_input_samples_per_kcycle`` (``workload``)
      - at least 12,780
+     - 12,800
      - 12,800
      - 12,800
      - 12,800
@@ -134,11 +158,13 @@ The fourth column is the invalid header change with its runs (``-j 3``), without
      - min 17, mean 17.27, max 20
      - min 17, mean 17.27, max 20
      - max 20
+     - max 20
    * - mutants, top (all, control)
      - 26 of 30, 14 of 20
      - 27 of 30, 16 of 20
      - 27 of 30, 17 of 20
      - 27 of 30, 17 of 20
+     - 27 of 30, 16 of 20
      - 27 of 30, 16 of 20
    * - mutants, lane (all, control)
      - 26 of 30, 14 of 20
@@ -146,11 +172,13 @@ The fourth column is the invalid header change with its runs (``-j 3``), without
      - 29 of 30, 17 of 20
      - 30 of 30, 20 of 20 (29 of 30, 17 of 20)
      - 28 of 30, 17 of 20
+     - 30 of 30, 20 of 20 (28 of 30, 17 of 20)
    * - line coverage, top
      - at least 90%
      - 100% (780 of 780)
      - 100% (780 of 780)
      - 100% (780 of 780)
+     - 100% (783 of 783)
      - 100% (783 of 783)
    * - branch coverage, top
      - at least 90%
@@ -158,11 +186,13 @@ The fourth column is the invalid header change with its runs (``-j 3``), without
      - 99.7% (315 of 316)
      - 99.7% (315 of 316)
      - 99.7% (316 of 317)
+     - 99.7% (316 of 317)
    * - line coverage, lane
      - at least 90%
      - 100% (201 of 201)
      - 100% (201 of 201)
      - 100% (201 of 201)
+     - 100% (204 of 204)
      - 100% (204 of 204)
    * - branch coverage, lane
      - at least 90%
@@ -170,12 +200,14 @@ The fourth column is the invalid header change with its runs (``-j 3``), without
      - 98.2% (56 of 57)
      - 98.2% (56 of 57)
      - 98.3% (57 of 58)
+     - 98.3% (57 of 58)
    * - simulation time of the 12 runs, top
      - under 40 s
      - 12.3 s
      - 13.3 s
      - 13.1 s
      - 21.5 s
+     - 19.7 s
 
 The branch that no run reaches at either level is the ``scan_clk`` arm of ``bf_clock_mux`` (``test_mode`` high), because no bench runs scan.
 
@@ -201,10 +233,38 @@ Each survivor was given a better test where a test at some port can see it. Thes
      - it delays the switch only when the tracker is two epochs ahead of the samples, which happens only in epochs that must stay invalid
    * - ``bf_beam``: switch without ``tap_valid``
      - the switch moves to an idle cycle just ahead of the same sample
+   * - ``bf_block_lock`` in ``u_lane3``: ``bad_count`` also counts on cycles with ``rx_valid`` low
+     - the extra count unlocks the lane only at a counted invalid header, which realigns the lanes anyway, and the lost lock costs 64 more blocks. That moves the release only if the header lands within 64 blocks of an AM, after 15 cycles of ``rx_valid`` low in the same window. In every such case we tried, the RTL already missed that AM. At the lane's ports the change is seen (see below)
    * - ``bf_deskew_fifo`` in ``u_lane1``: write pointer reset value
      - the alignment flushes every FIFO from reset before any write. At the lane's ports the change is seen: a copy of the RTL with the write pointer reset to 2 fails ``tb/bf_lane_tb.sv``, where the FIFO hunts from reset without a flush and its head is then not the AM
 
-The top's draw flattens the partitions into the top, so neither extra bench of ``bf_lane`` can run in it, and the two lane survivors stay.
+The top's draw flattens the partitions into the top, so neither extra bench of ``bf_lane`` can run in it, and the lane survivors stay.
+
+For lane 3's ``bad_count`` we tried the episodes below in ``lock_loss``, at epoch +87 of a run lengthened to 92 epochs, with the mutant build of the top's draw. The case files came from a scratch copy of the model that required the third epoch after the hit. None of this is committed, because no episode separated the mutant from the RTL. The figure is the first epoch with ``beam_valid`` high again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Episode on lane 3 (start phase)
+     - RTL
+     - mutant
+   * - invalid header on the next data block (0.92), no pause
+     - +90
+     - not run
+   * - every lane paused for 15 cycles, then a bad idle header (0.80, 0.84, 0.88, 0.92)
+     - +91
+     - +91
+   * - lane 3 paused for 15 cycles, then an invalid header on its next data block (0.85, 0.90, 0.94)
+     - +91
+     - +91
+   * - lane 3 in a 15-cycle outage, then an invalid header on its next data block (0.86, 0.90, 0.94)
+     - +91
+     - +91
+   * - lane 3 in a 15-cycle outage (0.84, 0.88), invalid header at 0.92, or outage at 0.86 and header at 0.94
+     - +91
+     - +91
+
+The same pause of every lane at phase 0.92 of epoch +36 gave +40 for both. A 15-cycle pause or outage in the last sixth of an epoch thus already costs the next AM in the RTL, and the mutant's longer relock changes nothing after it.
 
 These former survivors of the lane's draw are now caught by the extra benches (``build/signoff/bench_lane/mutants/mutants.csv``):
 
@@ -217,9 +277,9 @@ The invalid header change left three mutants alive in its first runs that the ea
 
 * lane 2's ``lane_locked`` synchronizer held at 1 (top). The overflow episodes in ``wrap`` catch it again, since an overflow unlocks a lane without an error block and the bench now expects ``beam_valid`` low after it.
 * the rx half not reset by ``rst_n`` (lane). The dark lane reset in ``lane_faults`` hid it once lane 0's bad idle headers ran past the AM, because a lane that kept its lock realigned the lanes at each of them. They now end before the AM, and the mutant releases one epoch early again.
-* lane 3's ``bad_count`` counting cycles with ``rx_valid`` low (top, control). It still survives. The extra unlock it causes comes only with an invalid header, whose own realignment hides it, and it can at most move the release to the next AM, which the bench bounds but does not fix.
+* lane 3's ``bad_count`` counting cycles with ``rx_valid`` low (top, control). It still survives in the top's draw (see the table above). ``tb/bf_lane_tb.sv`` now sees the same change at the lane's ports, but the lane's draw does not hold it, so we checked it with a copy of ``bf_block_lock`` in which ``bad_count`` alone is updated on every cycle. Both runs of the lane bench fail at the first pause with invalid headers on the bus, where the lane unlocks at the idle block after it.
 
-One survivor of the lane's draw is new with the change: ``bf_block_lock`` with the window count held while locked (bit 0 of its increment inverted). Windows then never end, so 16 invalid headers over any span unlock the lane. No run puts 16 invalid headers on one lane while it stays locked. Each now costs a realignment of about three epochs, so such a run would take some 50 epochs.
+One survivor of the lane's draw was new with the change: ``bf_block_lock`` with the window count held while locked (bit 0 of its increment inverted, lane mutant 7). Windows then never end, so 16 invalid headers over any span unlock the lane. At the top each invalid header costs a realignment of about three epochs, so a run with 16 of them would take some 50 epochs. ``tb/bf_lane_tb.sv`` now puts one invalid header in each of 17 windows on a locked lane (see Partition ports and resets), and the mutant unlocks in that episode, at the 16th invalid header since the lane locked. The sign-off caught it in the run at -100 ppm (``build/signoff/mut_lane/mutants/mutants.csv``), and a run of the mutant build at +100 ppm failed at the same point. A copy of ``bf_block_lock`` that never unlocks fails the same bench at the 16 headers in one window.
 
 
 Two former survivors were caught earlier:
@@ -233,6 +293,7 @@ Known weaknesses
 * A bit error in a block's payload is not detected, because 64b/66b carries no check. The descrambler turns it into three wrong bits, 39 and 58 bits apart, so it can give wrong samples with ``beam_valid`` high, a configuration word that the CRC then rejects, or a wrong AM epoch, which matters only during a hunt. No run injects payload errors.
 * Every invalid header realigns all four lanes, even one on an idle block. The outage from the header to the rise of ``beam_valid`` was 2,638 to 3,908 core cycles over the 24 hits in ``ppm_fast_late``, ``ppm_slow_late`` and ``lock_loss``, against five epochs in the specification, so the output lost follows the link's bit error rate.
 * The exact epoch at which ``beam_valid`` rises is not visible at the ports, so the bench holds it between a lower and an upper bound.
+* 15 cycles of ``rx_valid`` low in the last sixth of an epoch, followed by an invalid header, delay the release by one AM against a header alone (scratch runs of ``lock_loss``, see Surviving mutants). We have not traced the cause or checked it against the specification. The bench's bound of c + 5 allows it.
 * The 64-cycle hunt timeout is not reached by any run, since a lane that waits on its head AM overflows its elastic buffer first.
 * The fill lead of 21 cycles was set by watching lane 2's elastic buffer from a debug copy of the bench, so this stimulus, unlike the rest, rests on the RTL. So do the overflow leads: a lead of 26 did not overflow lane 0, as ``wrap`` showed by failing, and 32 was taken instead. A change that makes it overflow lane 2 shows as missing epochs in ``wrap``, but a change that leaves the buffer one block short of full passes without filling it.
 * Only lane 2's elastic buffer is filled, and only lane 0 is held out of lock after ``rst_n``.
