@@ -241,3 +241,4 @@ clean-flow:
 
 -include scripts/ci.mk
 -include scripts/checks.mk
+-include scripts/boundary.mk
