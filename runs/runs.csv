@@ -16,3 +16,4 @@ r11,lane at 58% with LVT clock buffers,bf_lane,sign-off PASS,153.8,0.0,8.3,0,0,3
 r12,top on propagated clock estimates with a scan H,pinedale_bf,sign-off FAIL (crossings ir electrical clocks),83.4,0.0,9.0,0,0,3595.0,27358
 r13,top with per-mode clocks held by case analysis,pinedale_bf,sign-off FAIL (ir pending row; open clocks electrical),90.1,0.0,16.3,0,0,3622.0,27720
 r14,top with the routed ECO,pinedale_bf,sign-off PASS,92.6,0.0,19.4,0,0,3656.8,28176
+r16,lane views with early arcs and derated checks,pinedale_bf on bf_lane views,boundary timing on the r14 top (not rerouted),,,-0.5,,,,
