@@ -250,3 +250,4 @@ clean-flow:
 -include scripts/reports.mk
 -include scripts/bench.mk
 -include scripts/handoff.mk
+-include scripts/boundary.mk

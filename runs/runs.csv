@@ -17,6 +17,7 @@ r12,top on propagated clock estimates with a scan H,pinedale_bf,sign-off FAIL (c
 r13,top with per-mode clocks held by case analysis,pinedale_bf,sign-off FAIL (ir pending row; open clocks electrical),90.1,0.0,16.3,0,0,3622.0,27720
 r14,top with the routed ECO,pinedale_bf,sign-off PASS,92.6,0.0,19.4,0,0,3656.8,28176
 r15,lane rate and skew figures and resets at the lane ports,both,bench mutants coverage gatesim PASS,,,,,,,
+r16,lane views with early arcs and derated checks,pinedale_bf on bf_lane views,boundary timing on the r14 top (not rerouted),,,-0.5,,,,
 r17,top IR drop fed from the bumps with M9 under the bump columns,pinedale_bf,routed; partial sign-off PASS (grid power ir routing drc lvs slack),91.8,0.0,19.2,0,0,3656.8,28177
 r18,top tree leaves and scan chains along the tree,pinedale_bf,sign-off timing only: PARTIAL (timing groups pass),72.3,0.0,25.0,0,,3522.2,25999
 r19,Gray buses of the placed partitions,pinedale_bf with four bf_lane,routed (flat sta),,,,,,,
