@@ -19,3 +19,4 @@ r14,top with the routed ECO,pinedale_bf,sign-off PASS,92.6,0.0,19.4,0,0,3656.8,2
 r15,lane rate and skew figures and resets at the lane ports,both,bench mutants coverage gatesim PASS,,,,,,,
 r18,top tree leaves and scan chains along the tree,pinedale_bf,sign-off timing only: PARTIAL (timing groups pass),72.3,0.0,25.0,0,,3522.2,25999
 r19,Gray buses of the placed partitions,pinedale_bf with four bf_lane,routed (flat sta),,,,,,,
+r20,lane scan chains along the clock trees (trial not adopted),bf_lane,sign-off timing only: PARTIAL (timing groups pass),145.3,0.0,8.6,,0,3089.8,21037
