@@ -116,7 +116,8 @@ $(BUILD_DIR)/%/timing_summary.txt: $(BUILD_DIR)/%/6_placed.odb $(call stamp,flow
 # The tree, the top's balance in each mode, the repair in func, then the scan chains' hold repair
 # in shift.
 $(BUILD_DIR)/%/7_cts.odb: $(BUILD_DIR)/%/6_placed.odb \
-	$(call stamp,flow/scripts/cts.tcl flow/scripts/cts_repair.tcl flow/scripts/cts_shift.tcl flow/%/clock_tree.tcl) \
+	$(call stamp,flow/scripts/cts.tcl flow/scripts/cts_repair.tcl flow/scripts/cts_shift.tcl flow/scripts/scan_tree.tcl \
+	  flow/%/clock_tree.tcl) \
 	$(STAGE_COMMON)
 	$(call openroad_stage,7_1_cts,cts)
 	$(if $(filter pinedale_bf,$*),$(call openroad_stage,7_1_balance,clock_balance))

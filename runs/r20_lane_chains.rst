@@ -1,7 +1,7 @@
 Lane scan chains along its clock trees
 ======================================
 
-The lane has two scan chains, ``scan_in[0]`` on the ``rx_clk`` tree (817 flops) and ``scan_in[1]`` on the ``core_clk`` tree (2,851 flops). ``flow/scripts/scan_chains.tcl`` stitches them by location, in bands of rows, before the trees are built. r18 found at the top that such chains cross clock leaves on most hops and cost hold buffers in both modes. This run measures the same on the lane and builds the lane with its chains stitched again along its trees. The trial lost setup, so the flow is unchanged.
+The lane has two scan chains, ``scan_in[0]`` on the ``rx_clk`` tree (817 flops) and ``scan_in[1]`` on the ``core_clk`` tree (2,851 flops). ``flow/scripts/scan_chains.tcl`` stitches them by location, in bands of rows, before the trees are built. r18 found at the top that such chains cross clock leaves on most hops and cost hold buffers in both modes. This run measures the same on the lane and builds the lane with its chains stitched again along its trees. The flow takes the chains along the trees from here on (``flow/bf_lane/clock_tree.tcl``, with the walk shared with the top in ``flow/scripts/scan_tree.tcl``).
 
 Both builds start from the RTL and flow of a125cdd. They share the same ``6_placed.odb`` (identical md5), so they differ from the tree stage on.
 
@@ -97,7 +97,7 @@ A second trial took the flops of each leaf in nearest-neighbour order from the c
 Outcome
 -------
 
-The chains along the trees take 1,602 hold buffers and 2 points of utilization out of the lane, and hold improves in both modes. The worst setup falls by 3.2 ps, so the flow keeps the chains by location. A chain order that holds each hop within a leaf without lengthening the ``QN`` nets of registers that drive output ports could keep both gains, and was not tried.
+The chains along the trees take 1,602 hold buffers and 2 points of utilization out of the lane, and hold improves in both modes. The worst setup falls by 3.2 ps to +145.3 ps, on an output port whose flop now also drives a longer chain hop. That is well inside the lane's setup slack, the margins of the repair and the ECO are unchanged, and four lanes then hold about 6,400 fewer cells against the size plan, so the flow takes the chains along the trees. The top's chain order is unchanged by the shared script. A chain order that holds each hop within a leaf without lengthening the ``QN`` nets of registers that drive output ports could keep the last 3 ps, and was not tried.
 
 Not run or not checked
 ----------------------
@@ -105,5 +105,5 @@ Not run or not checked
 * The whole sign-off run was not made, so DRC, LVS, power, IR drop and the other groups are unjudged on both layouts.
 * ``make check-scan`` was not run, since no top was built on this lane. The top's scan shift with the new lane's netlist was therefore not simulated.
 * The top was not built again. Its chain order with the shared script was compared on r18's tree database alone.
-* A shared script under ``flow/scripts`` is not among the tree stage's stamped sources in the ``Makefile``, so a change to it alone would not rebuild the tree stage.
+* The shared script is now among the tree stage's stamped sources in the ``Makefile``.
 * A stale ``7_2_cts_shift.log`` from an older flow lies in both build folders and was left out of the counts.

@@ -170,100 +170,16 @@ foreach iterm $srams {
 # again leaf by leaf, in the tree's depth-first order, so that nearly every hop shares its leaf
 # buffer. A few registers hang on branch nets, and count as a leaf of their own. Membership may move between the two chains, and a synchronizer keeps its two stages
 # together.
-proc tree_leaves {net} {
-  set children {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![string match clkbuf* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    lappend children [list [[$inst findITerm Y] getNet] $x $y]
-  }
-  set order [list $net]
-  foreach child [lsort -integer -index 1 [lsort -integer -index 2 $children]] {
-    lappend order {*}[tree_leaves [lindex $child 0]]
-  }
-  return $order
-}
-
-# The chain's own net behind a port and its buffer
-proc chain_input {port} {
-  global block
-  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
-  while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        return $net
-      }
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-    if {$next eq ""} {
-      error "Scan: no chain found behind scan_in\[$port\]"
-    }
-    set net $next
-  }
-}
-
-proc chain_output {port} {
-  global block
-  set bterm [$block findBTerm "scan_out\[$port\]"]
-  set driver [[$bterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    error "Scan: scan_out\[$port\] has no output buffer"
-  }
-  return [[$driver getInst] findITerm A]
-}
+source $project/flow/scripts/scan_tree.tcl
 
 set chain_ports [lindex $scan_roots 1]
 set flop_count 0
-set stages {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  incr flop_count
-  if {[regexp {^(.*)/([^/]+)$} [$inst getName] -> prefix stage]} {
-    dict lappend stages $prefix $inst
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr flop_count
   }
 }
-set second_stages {}
-dict for {prefix members} $stages {
-  set first [lsearch -inline -glob [lmap inst $members {$inst getName}] "*/stage1\$*"]
-  if {$first eq ""} continue
-  if {[llength $members] != 2} {
-    error "Scan: $first has [expr {[llength $members] - 1}] other stages"
-  }
-  foreach inst $members {
-    if {[$inst getName] ne $first} {
-      dict set second_stages $first $inst
-      dict set second_stages [$inst getName] ""
-    }
-  }
-}
-
-set ordered {}
-set direction 1
-foreach leaf [tree_leaves $register_net] {
-  set flops {}
-  foreach iterm [$leaf getITerms] {
-    set inst [$iterm getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lassign [$inst getLocation] x y
-      lappend flops [list $inst [expr {$direction * $x}]]
-    }
-  }
-  foreach flop [lsort -integer -index 1 $flops] {
-    set inst [lindex $flop 0]
-    set second ""
-    if {[dict exists $second_stages [$inst getName]]} {
-      set second [dict get $second_stages [$inst getName]]
-      if {$second eq ""} continue
-    }
-    lappend ordered $inst {*}$second
-  }
-  set direction [expr {-$direction}]
-}
+set ordered [tree_flops $register_net [synchronizer_pairs]]
 if {[llength $ordered] != $flop_count} {
   error "Scan: [llength $ordered] flops on the register tree's leaves, $flop_count in the block"
 }
@@ -280,15 +196,7 @@ foreach port $chain_ports {
     incr end
   }
   lassign [dict get $chain_ends $port] input output
-  set previous $input
-  foreach inst [lrange $ordered $start $end] {
-    set scan_in [$inst findITerm SI]
-    $scan_in disconnect
-    $scan_in connect $previous
-    set previous [[$inst findITerm QN] getNet]
-  }
-  $output disconnect
-  $output connect $previous
+  stitch_chain $input $output [lrange $ordered $start $end]
   puts "Scan: chain $port stitched along the tree, [expr {$end - $start + 1}] flops"
   set start [expr {$end + 1}]
 }
