@@ -21,4 +21,4 @@ r16,lane views with early arcs and derated checks,pinedale_bf on bf_lane views,b
 r17,top IR drop fed from the bumps with M9 under the bump columns,pinedale_bf,routed; partial sign-off PASS (grid power ir routing drc lvs slack),91.8,0.0,19.2,0,0,3656.8,28177
 r18,top tree leaves and scan chains along the tree,pinedale_bf,sign-off timing only: PARTIAL (timing groups pass),72.3,0.0,25.0,0,,3522.2,25999
 r19,Gray buses of the placed partitions,pinedale_bf with four bf_lane,routed (flat sta),,,,,,,
-r20,lane scan chains along the clock trees (trial not adopted),bf_lane,sign-off timing only: PARTIAL (timing groups pass),145.3,0.0,8.6,,0,3089.8,21037
+r20,lane scan chains along the clock trees,bf_lane,sign-off timing only: PARTIAL (timing groups pass),145.3,0.0,8.6,,0,3089.8,21037
