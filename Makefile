@@ -210,6 +210,13 @@ signoff-lane: lane
 signoff-top: top signoff-lane
 	signoff run signoff/pinedale_bf.toml -j 14 $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/pinedale_bf
 
+# A release run applies the release bars and compares its figures with runs/signoff.csv, so it
+# follows a recorded run of the same design (make signoff SIGNOFF_RECORD=--record).
+.PHONY: release
+release:
+	signoff run signoff/bf_lane.toml --release -j 6 --out $(SIGNOFF_DIR)/bf_lane.release
+	signoff run signoff/pinedale_bf.toml --release -j 14 --out $(SIGNOFF_DIR)/pinedale_bf.release
+
 # LAYOUT PICTURES
 .PHONY: pictures
 pictures: doc/images/bf_lane.png doc/images/pinedale_bf.png
