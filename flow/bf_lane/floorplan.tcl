@@ -1,18 +1,14 @@
 # OUTLINE
-# The core holds the expected placed area at the target utilization, taps included.
-set tap_area [expr {0.108 * $row_height}]
-set core_area [expr {$placed_area / $utilization}]
-for {set pass 0} {$pass < 2} {incr pass} {
-  set core_width [snap [expr {sqrt($core_area * $aspect)}] 0.432]
-  set core_height [snap [expr {$core_area / $core_width}] $row_height]
-  set rows [expr {round($core_height / $row_height)}]
-  set taps [expr {$rows * (int(ceil($core_width / (2 * $tap_distance))) + 2)}]
-  set core_area [expr {$placed_area / $utilization + $taps * $tap_area}]
-}
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %d rows, about %d taps" \
-  $die_width $die_height $core_width $core_height $rows $taps]
+# The outline is fixed, because chip integration plans the four partition slots on it. It is the
+# one that 58% utilization gave at the RTL freeze. Sized from the synthesized area instead, one
+# more row came with the invalid header change, and the die broke its 5,900 um2 goal.
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set rows [expr {round($core_height / $row_height)}]
+set expected [expr {100 * $placed_area / ($core_width * $core_height)}]
+puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %d rows, expected utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height $rows $expected]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -5,7 +5,7 @@ set macro_lefs {}
 set utilization 0.58
 set scan_growth 1.12                   ;# scan flops over plain ones
 set repair_growth 1.087                ;# routed lane r08b: 1.15 gave 54.8%, this gives about 58%
-set aspect 1.5                         ;# width over height, about 90 x 60 um
+set die_size {93.744 62.910}           ;# the outline of the RTL freeze, at 58% utilization then
 set core_margin 1.08                   ;# four rows, and 20 sites
 set tap_distance 25
 
