@@ -82,8 +82,45 @@ dict for {name net} $changed {
   }
 }
 global_route -end_incremental -congestion_report_file $build/${eco_output}_congestion.rpt
-if {[dict size $changed]} {
-  detailed_route -output_drc $build/${eco_output}_drc.rpt -verbose 1
+
+# The router can stop on a pin of an untouched net that lost its access point to a new neighbour
+# (DRT-1231). The pins are read back from the stage's log, their nets lose their wires as well,
+# and the route runs again.
+proc access_point_nets {log_file} {
+  global block
+  set file [open $log_file]
+  set text [read $file]
+  close $file
+  set nets [dict create]
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: no instance for the pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+
+for {set attempt 1} {[dict size $changed]} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/${eco_output}_drc.rpt -verbose 1} message]} break
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set stranded [access_point_nets $::env(ECO_LOG)]
+  if {![dict size $stranded]} {
+    error "ECO: $message, and no pin of it in $::env(ECO_LOG)"
+  }
+  puts "ECO: [dict size $stranded] nets without an access point lose their wires, route [expr {$attempt + 1}]"
+  global_route -start_incremental
+  dict for {name net} $stranded {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
 }
 
 save_stage $eco_output.odb
