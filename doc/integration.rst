@@ -3,7 +3,7 @@ PINEDALE-BF integration notes
 
 PINEDALE-BF is delivered to the chip as one hard block, ``pinedale_bf``. It holds the four ``bf_lane`` partitions (``u_lane0`` to ``u_lane3``), the coefficient SRAM and the two station delay SRAMs, and it runs from one supply pair and three kinds of clock. These notes give what the chip needs to place, power, clock, constrain and test the block.
 
-The views are built by ``make -j 2 handoff`` from the signed-off databases and the sign-off run folders, into ``build/handoff/pinedale_bf`` and ``build/handoff/bf_lane``, and each folder has a ``MANIFEST.tsv`` with the size and SHA-256 of every file. The target stops if a database, GDS or lane view is not the one that its level's sign-off judged. The figures below come from the lane's sign-off run r11 and the top's run r14 (flow of commit 74fd267), and each names its run. Each figure is given once, so that a later run can refresh it in one place. The layout is under Outline and Supplies, the clock insertion under Clocks, the scan chains under Scan, and every other result under Figures.
+The views are built by ``make -j 2 handoff`` from the signed-off databases and the sign-off run folders, into ``build/handoff/pinedale_bf`` and ``build/handoff/bf_lane``, and each folder has a ``MANIFEST.tsv`` with the size and SHA-256 of every file. The target stops if a database, GDS or lane view is not the one that its level's sign-off judged. Each figure below names the run that made it, and each is given once, so that a later run can refresh it in one place. The layout is under Outline and Supplies, the clock insertion under Clocks, the scan chains under Scan, and every other result under Figures.
 
 Outline and placement
 ---------------------
@@ -98,9 +98,42 @@ Supplies and layers
    * - M8, M9
      - supply only
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 0.70 V nominal. In r14 each is a set of 21 straps on M9, 1.6 um wide, running the full height of the core (y = 0.531 to 113.409 um) at a pitch of 21.6 um per rail. ``VSS`` straps start at x = 2.496 um and ``VDD`` straps at x = 5.696 um. The grid assumes that the chip feeds the block from bumps on a 40 um pitch per rail on M9, as in the floorplan of the specification. Since each rail has a strap every 21.6 um, every bump of such a grid has a strap of its rail within 10.8 um.
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.70 V nominal, and it is fed from flip-chip bumps with 16 um pads, 40 um apart on each rail. ``VDD`` and ``VSS`` columns alternate every 20 um, and every column has a bump in each row. The grid is drawn for an array centred on the block's die, which gives 22 columns and 3 rows, so 33 bumps a rail:
 
-The static IR drop is shared out as 2% at the top, 1% in each partition, and 3% summed per rail. Sign-off fed the grid over the block's own M9 pins, all along their length, and not from a model of the bump grid. The results under Figures are therefore the block's share only, and the chip's analysis with its own bump map must confirm them.
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump columns, x (um)
+     - Bump rows, y (um)
+   * - ``VDD``
+     - 14.424 + 40k, k = 0 to 10
+     - 17.375, 57.375, 97.375
+   * - ``VSS``
+     - 34.424 + 40k, k = 0 to 10
+     - 17.375, 57.375, 97.375
+
+The chip must place the block so that its bumps land on these positions. At any other offset the M9 straps no longer run under the pads, and the grid, the list of bump sources and the IR analysis must all be made again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Strap width (um)
+     - Arrangement
+   * - M8
+     - horizontal
+     - 1.6
+     - both nets alternate, 1.04 um apart, 5.28 um for each net
+   * - M9
+     - vertical
+     - 1.6
+     - three straps of a column's net, 5.28 um apart, under each bump column, none between the columns
+
+The middle strap of each group lies 1.328 um west of its column's centre, so the whole group stays inside the pad. In r17 the ``VDD`` straps stand at x = 7.816, 13.096 and 18.376 um plus 40k, and the ``VSS`` straps at x = 27.816, 33.096 and 38.376 um plus 40k (k = 0 to 10). M7 and the layers below keep the pitch of the earlier grid (M7 at 21.6 um for each net), as the specification's power grid section gives them.
+
+The static IR drop is shared out as 2% at the top, 1% in each partition, and 3% summed per rail. Sign-off feeds the top at its bumps, as ``power.sources`` points along the straps of each bump's net under its pad. ``scripts/bump_sources.py`` writes these points into ``signoff/pinedale_bf_bumps.toml`` from the routed DEF, and it must be run again whenever the grid or the die changes. The results are under Figures.
 
 Clocks
 ------
@@ -203,12 +236,12 @@ The insertion below runs from each clock pin to every register clock pin of the 
      - 434.7
      - 87.5
 
-We suggest that the chip balances ``core_clk`` at the block's pin against the mean insertion. The ``beam_*`` budgets below count from the mean arrival at the block's registers, so a chip register that captures the beams sees that latency on the block's side. The ``rx_clk`` trees are short, because the lane inputs are timed against ``rx_clk{k}`` at the block's pin, and the PHY must launch each lane's data against its own clock. ``scan_clk`` is slow, and only the shift paths between the block and the tester depend on its insertion.
+We suggest that the chip balances ``core_clk`` at the block's pin against the mean insertion. The ``beam_*`` budgets below count from a register near that mean (Port budgets), so a chip register that captures the beams sees that latency on the block's side. The ``rx_clk`` trees are short, because the lane inputs are timed against ``rx_clk{k}`` at the block's pin, and the PHY must launch each lane's data against its own clock. ``scan_clk`` is slow, and only the shift paths between the block and the tester depend on its insertion.
 
 Port budgets
 ------------
 
-Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output into 10 fF. The budgets are the block's side of each transfer, as ``doc/constraints.rst`` derives them. "Mean" counts from the block's mean ``core_clk`` or ``scan_clk`` arrival, and "pin" from the clock at the block's pin.
+Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output into 10 fF. The budgets are the block's side of each transfer, as ``doc/constraints.rst`` derives them. "Pin" counts from the clock at the block's pin. "Mean" counts from the clock at one register of the top, which the hand-off SDC names with ``-reference_pin``. Sign-off picks the register nearest the mean arrival over the top's own registers, with the partitions read as views, while the mean under Clocks counts every register of the block. The two means were 10.2 ps apart for ``core_clk`` at SS and 15 to 28 ps apart for ``scan_clk`` in r16, the top's mean being the later.
 
 .. list-table::
    :header-rows: 1
@@ -267,12 +300,12 @@ Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output into 10
 Reset
 -----
 
-``rst_n`` is asynchronous and active low. Each clock domain of each level synchronizes it with two flops and resets its registers synchronously, since the ASAP7 scan flops have no asynchronous reset. The chip should therefore hold ``rst_n`` low while every clock runs, for at least three cycles of the slowest clock (``rx_clk``, 2.424 ns) so that every domain is reset. Each domain leaves reset two of its own clock edges after ``rst_n`` rises, and the domains may leave reset in any order. ``test_mode`` high holds every domain out of reset, so the scan chains control every flop in test.
+``rst_n`` is asynchronous and active low. Each clock domain of each level synchronizes it with two flops and resets its registers synchronously, since the ASAP7 scan flops have no asynchronous reset. The chip should therefore hold ``rst_n`` low while every clock runs, for at least three cycles of the slowest clock (``rx_clk``, 2.424 ns) so that every domain is reset. Each domain leaves reset two of its own clock edges after ``rst_n`` rises, and the domains may leave reset in any order. ``test_mode`` high holds every domain out of reset, so the scan chains control every flop in test. What the partitions show at their own ports during and after ``rst_n`` and a lane reset is given in ``doc/interface.rst``. It is internal to the block and asks nothing more of the chip.
 
 Scan
 ----
 
-There are ten chains, one a clock domain, each from ``scan_in[n]`` to ``scan_out[n]``. They shift on ``scan_clk`` with ``test_mode`` = 1, which selects ``scan_clk`` at every clock root, and ``scan_en`` = 1, which selects SI at every scan flop and enables every clock gate. The lengths are those of the flow's chain stitching on the signed-off databases (``5_scan_chains.log`` of r11 and r14).
+There are ten chains, one a clock domain, each from ``scan_in[n]`` to ``scan_out[n]``. They shift on ``scan_clk`` with ``test_mode`` = 1, which selects ``scan_clk`` at every clock root, and ``scan_en`` = 1, which selects SI at every scan flop and enables every clock gate. Both levels stitch their chains again at the tree stage, leaf by leaf along each clock tree, which keeps most hops inside one clock leaf and saves hold buffers. The lengths below are those of the tree stage (``7_1_cts.log``), in r20 for the lane and r18 for the top.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +315,7 @@ There are ten chains, one a clock domain, each from ``scan_in[n]`` to ``scan_out
      - Flops
    * - 0, 2, 4, 6
      - ``rx_clk`` of lane 0, 1, 2, 3
-     - 816 each
+     - 817 each
    * - 1, 3, 5, 7
      - ``core_clk`` of lane 0, 1, 2, 3
      - 2,851 each
@@ -311,11 +344,11 @@ Views
    * - ``pinedale_bf.odb``
      - the signed-off OpenROAD database, for chip assembly in OpenROAD
    * - ``pinedale_bf.gds``
-     - the layout, with the partitions' GDS merged in. The SRAMs are black boxes, because the kit's fakerams have no layout.
+     - the layout, with the partitions' GDS merged in. The SRAMs are black boxes, because the kit's fakerams have no layout. Streams carry no dates, so one database always gives the same bytes.
    * - ``pinedale_bf.lef``
      - the abstract, for chip placement and routing
    * - ``pinedale_bf_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing models at SS 0.63 V 100 C, TT and FF, from ``write_timing_model`` in one session a corner, for chip timing with the block as a cell
+     - timing models at SS 0.63 V 100 C, TT and FF, from ``write_timing_model`` in one session a corner, for chip setup timing with the block as a cell (see Known weaknesses for hold)
    * - ``pinedale_bf.v``
      - the gate netlist, for chip simulation and flat timing with the partitions' netlist. Its fill and tap cells have no Liberty view and link as black boxes.
    * - ``pinedale_bf_SS.spef``, ``_TT.spef``, ``_FF.spef``
@@ -331,6 +364,15 @@ Views
 
 ``build/handoff/bf_lane`` holds the same set for the partition, which flat timing of the block needs (its netlist and SPEF). Its LEF and Liberty views are copies of those that the top was built and signed off on. ``make handoff`` also checks that each level's LEF and Liberty views agree on every pin's name and direction, and ``make handoff-bad`` shows each hand-off check failing on a bad input in ``tests/cases``.
 
+The lane's Liberty views are written by ``flow/scripts/views.tcl``, one session a corner, so that they read the boundary as flat timing does:
+
+* The clock-to-output arcs leave out the SDC's 10 fF output load, which ``write_timing_model`` otherwise keeps in every arc.
+* Each clock-to-output arc is followed by an early twin, the same table less the spread between the latest and the earliest arrival at that pin. The top takes the twin for hold and the first arc for setup. The twin is marked ``sdf_cond : "early"`` only to keep the two apart, because OpenSTA gives two arcs of the same pins, type and condition the first one's tables.
+* The setup and hold checks at the inputs carry the lane's 5% derates, as tables over the slew at the pin from 0 to 400 ps.
+* The clock pins carry the top's clock slews, as measured on the r14 top.
+
+On the routed top of r14, every register-to-register row among the 20 worst partition pins of each mode read within 0.7 ps of flat timing on these views (r16). The slews at the partitions' clock pins were not measured again on a rebuilt top tree, and flat timing of both levels is the check that covers them.
+
 Estimates
 ---------
 
@@ -338,18 +380,20 @@ These figures rest on estimates and are less certain than the rest:
 
 * The SRAMs have typical views only. Every path and every power figure that touches them is an estimate. The SDC derates their cell delays by 10% each way, and sign-off takes 3 mW for each ``fakeram_256x64`` and 1.5 mW for the ``fakeram7_128x64``.
 * The kit's extraction rules have one RC corner, so the SPEF of SS, TT and FF are the same file, and the corners differ only in their cells.
-* The static IR drop comes from the block's own supply pins, not a bump model.
-* The clock tree arcs of the top's Liberty views are not the block's insertion. Their ``rx_clk{k}`` arcs read 0.1 ps, far below the insertion in the table above, so the clocks are balanced from that table and not from the views.
+* Power comes from the activity of the ``workload`` bench run, simulated without cell delays, so glitch power is left out.
+* The static IR drop is fed from the bump array of Supplies, centred on the die, which stands in for the block's real place in the chip's bump map. Dynamic drop is not analysed. The chip's own analysis, with its bump map, package and neighbours, must confirm the block's share.
+* The clock tree arcs of the top's Liberty views are not the block's insertion. In r14 their ``rx_clk{k}`` arcs read 0.1 ps, far below the insertion in the table above, so the clocks are balanced from that table and not from the views.
 
 Known weaknesses
 ----------------
 
-* Flat timing across both levels (``make check-flat`` on r11 and r14) misses hold in shift at FF by 0.1 ps, on a path from ``u_lane1/tap_sum[19]`` into the top. The top's own sign-off on the lane views reads +19.4 ps on that path, so the lane views leave about 20 ps of it out. The item stands in ``signoff/pending``, and the design is not yet signed off as a whole.
-* ``make signoff`` has not been run in one piece from a clean checkout. Its parts were run on the flow of 74fd267.
-* A single invalid header on a data block while a lane is locked drops the block, and that lane runs two samples off the others until the next expected alignment marker. Up to one epoch of output can be wrong while ``beam_valid`` is high.
-* The bench does not run scan mode. ``make check-scan`` shifts every chain of both netlists instead, and capture is not timed.
+* Every invalid sync header on a locked lane realigns all four lanes, even one on an idle block, which carries no sample. ``beam_valid`` falls at once and is back within five epochs (6,400 core cycles) plus the latency from the lane pins to the output, as the specification's block lock section derives. The bench saw 2,638 to 3,908 core cycles from the header to the rise of ``beam_valid`` over 24 hits (doc/verification.rst, commit 238360c). No output is valid and wrong because of an invalid header, but the output lost grows with the link's bit error rate.
+* A bit error in a block's payload is not detected, because 64b/66b carries no check. The descrambler turns it into three wrong bits, 39 and 58 bits apart. It can give wrong samples with ``beam_valid`` high, a configuration word that the packet's CRC then rejects, or a wrong AM epoch, which matters only while the lanes hunt. No run injects payload errors.
+* 15 cycles of ``rx_valid`` low in the last sixth of an epoch, followed by an invalid header, delay the release by one AM against the header alone (scratch runs of ``lock_loss``). The cause was not traced, and the outage stays within the five epochs above. One surviving mutant of the top's draw acts only in such a case (in ``u_lane3`` the block lock's count of invalid headers also counts cycles with ``rx_valid`` low), and no run separated it from the RTL. For the other survivors, ``doc/verification.rst`` gives why the block's outputs cannot show them.
+* The top's Liberty views are still written the earlier way, by ``write_timing_model`` with the SDC's ``set_load`` in place and the latest arrival only. Each clock-to-output arc therefore holds the delay into 10 fF on top of the chip's load, and there is no early twin for hold. The outputs read pessimistic for setup, and optimistic for hold by the extra load's delay and by up to the spread between the latest and the earliest arrival. On the lane that spread reached about 12 ps at FF and 26 ps at SS (r16), and it was not measured on the top. The checks at the inputs are written as the lane's were before r16, without derate and without a slew axis. Chip hold timing should therefore read the block flat from the netlists, SPEF and SDC of both levels, or take the top view's hold as optimistic by up to 10 to 26 ps.
+* The bench does not run scan mode. ``make check-scan`` shifts every chain of both netlists instead, and capture with ``test_mode`` = 1 and ``scan_en`` = 0 is not timed.
 * The bench does not reach the 64-cycle hunt timeout of the lane alignment.
-* The block holds 117,980 placed cells against the planned 109,000.
+* The DRC deck runs on a sample of the die's windows, and markers of the rules that stock blocks break too are not judged. ASAP7 has no LVS deck, so sign-off traces the GDS's metal and vias to the cells' pins and extracts no device, and at the top each partition is traced to its pins only. The figures are under Figures.
 * In a flat read of the block with its partitions, the top SDC's bound on ``u_lane*/rst_n`` names hierarchical pins, which sta ignores with a warning. ``scripts/flat_timing.tcl`` puts the same bound on the partitions' first reset synchronizer stages instead.
 * The top's Liberty views list ``VDD`` and ``VSS`` as plain input pins, not as supply pins, and give the cell area of the top's own cells, not the outline.
 
@@ -374,15 +418,24 @@ Figures
    * - hold slack at FF, func and shift (block, on the lane views)
      - +20.6 ps, +19.4 ps
      - r14
-   * - static IR drop, top, ``VDD`` and ``VSS``
-     - 1.65% (11.6 mV), 1.43%
-     - r14
+   * - flat timing of both levels, worst hold at FF, func and shift (``make check-flat``)
+     - +8.3 ps, +5.2 ps
+     - r18 top on the r11 lane
+   * - static IR drop, top, fed at the bumps, ``VDD`` and ``VSS``
+     - 1.32% (9.26 mV), 1.24%
+     - r17
    * - static IR drop, partition, ``VDD`` and ``VSS``
      - 0.22%, 0.24%
      - r11
    * - static IR drop, summed (top and partition, worst rail of each)
-     - 1.89%
-     - ``make check-targets`` on r11 and r14
+     - 1.56%
+     - ``make check-targets`` on r11 and r17
+   * - DRC, windows checked and unjudged markers of the stock-block rules, top
+     - 108 of 540, 70,787
+     - r17
+   * - placed cells, block (four partitions and the top), against 109,000 planned
+     - 117,980
+     - r11 and r14
    * - power of the block on the workload activity
      - 57.3 mW, of which 46.1 mW in the partitions and SRAMs
      - r14
