@@ -5,12 +5,14 @@ PINEDALE-BF is delivered to the chip as one hard block, ``pinedale_bf``. It hold
 
 The views are built by ``make -j 2 handoff`` from the signed-off databases and the sign-off run folders, into ``build/handoff/pinedale_bf`` and ``build/handoff/bf_lane``, and each folder has a ``MANIFEST.tsv`` with the size and SHA-256 of every file. The target stops if a database, GDS or lane view is not the one that its level's sign-off judged. Each figure below names the run that made it, and each is given once, so that a later run can refresh it in one place. The layout is under Outline and Supplies, the clock insertion under Clocks, the scan chains under Scan, and every other result under Figures.
 
+The release run r21 ran ``make signoff`` on commit a48e439. The lane signed off, but the top's flow stopped before its sign-off (see Known weaknesses). Every figure of the top that r21 did not reach is marked "not measured in r21" and keeps the run it came from.
+
 Outline and placement
 ---------------------
 
-The block is a rectangle of 448.848 x 114.750 um (51,505 um2), with its origin at the south-west corner. The lane inputs, the beam outputs, ``core_clk`` and ``rst_n`` are all on the south edge, which should therefore face the PHY lanes and the channelizer. The scan ports are on the west edge.
+The block is a rectangle of 448.848 x 114.750 um (51,505 um2) in r21, with its origin at the south-west corner. The lane inputs, the beam outputs, ``core_clk`` and ``rst_n`` are all on the south edge, which should therefore face the PHY lanes and the channelizer. The scan ports are on the west edge.
 
-Inside, the partitions sit in a row along the south edge, all R0, above a strip of 2.16 um that holds the lane input buffers. The top band north of them holds the alignment, tracker and coefficient SRAM at the centre, the crossbars and adder trees east of centre, and the station SRAMs at the east end. The macros are placed as follows (r14):
+Inside, the partitions sit in a row along the south edge, all R0, above a strip of 2.16 um that holds the lane input buffers. The top band north of them holds the alignment, tracker and coefficient SRAM at the centre, the crossbars and adder trees east of centre, and the station SRAMs at the east end. The macros are placed as follows, as the floorplan stage of r21 placed them (``2_floorplan.log``, the same as in r14). The partition's outline is fixed in ``flow/bf_lane/settings.tcl``, and r21's lane came out at 56.0% utilization within it.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +53,7 @@ Inside, the partitions sit in a row along the south edge, all R0, above a strip 
 Pins
 ----
 
-Every signal pin is on the south or the west edge. The order, layer, centre and width of each are in the generated table ``doc/pin_order_pinedale_bf.rst``, which runs west to east along the south edge and then north to south on the west edge. ``doc/pin_order_bf_lane.rst`` gives the same for the partition, for reference only, since its pins are inside the block.
+Every signal pin is on the south or the west edge. The order, layer, centre and width of each are in the generated table ``doc/pin_order_pinedale_bf.rst``, which runs west to east along the south edge and then north to south on the west edge. Both tables were made from the databases of r11 and r14 and not made again in r21. The r21 floorplan places the partitions where r14 did. ``doc/pin_order_bf_lane.rst`` gives the same for the partition, for reference only, since its pins are inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +133,7 @@ The chip must place the block so that its bumps land on these positions. At any 
      - 1.6
      - three straps of a column's net, 5.28 um apart, under each bump column, none between the columns
 
-The middle strap of each group lies 1.328 um west of its column's centre, so the whole group stays inside the pad. In r17 the ``VDD`` straps stand at x = 7.816, 13.096 and 18.376 um plus 40k, and the ``VSS`` straps at x = 27.816, 33.096 and 38.376 um plus 40k (k = 0 to 10). M7 and the layers below keep the pitch of the earlier grid (M7 at 21.6 um for each net), as the specification's power grid section gives them.
+The middle strap of each group lies 1.328 um west of its column's centre, so the whole group stays inside the pad. In r21 (``3_pdn.odb``) the ``VDD`` straps are centred at x = 7.816, 13.096 and 18.376 um plus 40k, and the ``VSS`` straps at x = 27.816, 33.096 and 38.376 um plus 40k (k = 0 to 10), 33 a rail. They run the full height of the core, from y = 0.531 to 113.409 um. The 21 M8 straps of each net are centred from y = 2.54 um (``VSS``) and 5.18 um (``VDD``) at 5.28 um. M7 and the layers below keep the pitch of the earlier grid (M7 at 21.6 um for each net), as the specification's power grid section gives them.
 
 The static IR drop is shared out as 2% at the top, 1% in each partition, and 3% summed per rail. Sign-off feeds the top at its bumps, as ``power.sources`` points along the straps of each bump's net under its pad. ``scripts/bump_sources.py`` writes these points into ``signoff/pinedale_bf_bumps.toml`` from the routed DEF, and it must be run again whenever the grid or the die changes. The results are under Figures.
 
@@ -160,7 +162,9 @@ Clocks
 
 ``scan_clk`` must be held low in func, and ``core_clk`` and ``rx_clk0`` to ``rx_clk3`` in shift, because the timing of each mode assumes it.
 
-The insertion below runs from each clock pin to every register clock pin of the block, partitions included. It is measured by ``flow/scripts/handoff_clocks.tcl`` on the hand-off netlists, SPEF and SDC, with the top read flat with its four partitions, as part of ``make handoff`` on r11 and r14 (``build/handoff/pinedale_bf/pinedale_bf_clocks.tsv``). Arrivals carry the SDC's 5% derates. Earliest is the least early arrival, mean the average of each register's midpoint between early and late, latest the greatest late arrival, and skew the spread of late arrivals. In shift the measurement releases the case analysis on ``scan_en``, because OpenSTA stops the clock at a clock gate whose test enable is held at 1, and ``test_mode`` still selects ``scan_clk`` at every root.
+The insertion below runs from each clock pin to every register clock pin of the block, partitions included. It is measured by ``flow/scripts/handoff_clocks.tcl`` on the hand-off netlists, SPEF and SDC, with the top read flat with its four partitions, as part of ``make handoff`` (``build/handoff/pinedale_bf/pinedale_bf_clocks.tsv``). Arrivals carry the SDC's 5% derates. Earliest is the least early arrival, mean the average of each register's midpoint between early and late, latest the greatest late arrival, and skew the spread of late arrivals. In shift the measurement releases the case analysis on ``scan_en``, because OpenSTA stops the clock at a clock gate whose test enable is held at 1, and ``test_mode`` still selects ``scan_clk`` at every root.
+
+The table is that of r11 and r14. It was not measured in r21, since ``make handoff`` needs the top's sign-off, and both trees have changed since (the top's leaves and chains in r18, the lane's chains in r20), so it must be measured again on the signed-off top. In r21 each lane's ``rx_clk`` chain holds 817 flops, one more than the register count in the table.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +309,7 @@ Reset
 Scan
 ----
 
-There are ten chains, one a clock domain, each from ``scan_in[n]`` to ``scan_out[n]``. They shift on ``scan_clk`` with ``test_mode`` = 1, which selects ``scan_clk`` at every clock root, and ``scan_en`` = 1, which selects SI at every scan flop and enables every clock gate. Both levels stitch their chains again at the tree stage, leaf by leaf along each clock tree, which keeps most hops inside one clock leaf and saves hold buffers. The lengths below are those of the tree stage (``7_1_cts.log``), in r20 for the lane and r18 for the top.
+There are ten chains, one a clock domain, each from ``scan_in[n]`` to ``scan_out[n]``. They shift on ``scan_clk`` with ``test_mode`` = 1, which selects ``scan_clk`` at every clock root, and ``scan_en`` = 1, which selects SI at every scan flop and enables every clock gate. Both levels stitch their chains again at the tree stage, leaf by leaf along each clock tree, which keeps most hops inside one clock leaf and saves hold buffers. The lengths below are those of the tree stage in r21 (``7_1_cts.log`` of each level).
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +335,7 @@ The longest chain takes 2,851 shifts, 28.5 us at 10 ns. Only shift is timed. Cap
 Keep-outs
 ---------
 
-The LEF abstract blocks M1 to M9 over the block, so the chip must not route across it, and it reaches the pins from outside the south and west edges. The blockage is drawn over the occupied area only, from the origin to 447.552 x 113.423 um, which leaves 1.296 um along the east edge and 1.327 um along the north edge open in the abstract. We advise the chip to treat the whole outline as blocked. Inside the block, the SRAMs have halos of 2.16 um and the partitions of 0.54 um.
+The LEF abstract blocks M1 to M9 over the block, so the chip must not route across it, and it reaches the pins from outside the south and west edges. In the abstract of r14 (not measured in r21), the blockage is drawn over the occupied area only, from the origin to 447.552 x 113.423 um, which leaves 1.296 um along the east edge and 1.327 um along the north edge open in the abstract. We advise the chip to treat the whole outline as blocked. Inside the block, the SRAMs have halos of 2.16 um and the partitions of 0.54 um.
 
 Views
 -----
@@ -387,6 +391,7 @@ These figures rest on estimates and are less certain than the rest:
 Known weaknesses
 ----------------
 
+* The top is not signed off on commit a48e439. In r21 its flow stopped in the func ECO, where detailed routing found no access point on a scan flop's pin (``DRT-1231`` on ``u_parser/shadow_map[32]$_DFFE_PP_/SI``). The top therefore has no sign-off, no project checks and no hand-off views from r21. The last top sign-off that passed is r14, on the lane, power grid and clock trees of that time.
 * Every invalid sync header on a locked lane realigns all four lanes, even one on an idle block, which carries no sample. ``beam_valid`` falls at once and is back within five epochs (6,400 core cycles) plus the latency from the lane pins to the output, as the specification's block lock section derives. The bench saw 2,638 to 3,908 core cycles from the header to the rise of ``beam_valid`` over 24 hits (doc/verification.rst, commit 238360c). No output is valid and wrong because of an invalid header, but the output lost grows with the link's bit error rate.
 * A bit error in a block's payload is not detected, because 64b/66b carries no check. The descrambler turns it into three wrong bits, 39 and 58 bits apart. It can give wrong samples with ``beam_valid`` high, a configuration word that the packet's CRC then rejects, or a wrong AM epoch, which matters only while the lanes hunt. No run injects payload errors.
 * 15 cycles of ``rx_valid`` low in the last sixth of an epoch, followed by an invalid header, delay the release by one AM against the header alone (scratch runs of ``lock_loss``). The cause was not traced, and the outage stays within the five epochs above. One surviving mutant of the top's draw acts only in such a case (in ``u_lane3`` the block lock's count of invalid headers also counts cycles with ``rx_valid`` low), and no run separated it from the RTL. For the other survivors, ``doc/verification.rst`` gives why the block's outputs cannot show them.
@@ -400,6 +405,8 @@ Known weaknesses
 Figures
 -------
 
+The lane's figures come from its sign-off report of r21. The top's come from earlier runs, since r21 did not reach the top's sign-off, ``make checks`` or ``make check-targets``.
+
 .. list-table::
    :header-rows: 1
 
@@ -408,37 +415,52 @@ Figures
      - Run
    * - sign-off verdict, ``bf_lane``
      - SIGNOFF PASS
-     - r11
+     - r21
    * - sign-off verdict, ``pinedale_bf``
-     - SIGNOFF PASS
-     - r14
-   * - setup slack, func at SS (block, on the lane views)
+     - no verdict, the flow stopped in the func ECO (SIGNOFF PASS in r14)
+     - not measured in r21, r14
+   * - setup slack, partition, func at SS
+     - +134.0 ps
+     - r21
+   * - hold slack, partition, at FF in func and shift
+     - +18.6 ps, +14.2 ps
+     - r21
+   * - setup slack, block, func at SS (on the lane views)
      - +92.6 ps
-     - r14
-   * - hold slack at FF, func and shift (block, on the lane views)
+     - not measured in r21, r14
+   * - hold slack, block, at FF in func and shift (on the lane views)
      - +20.6 ps, +19.4 ps
-     - r14
-   * - flat timing of both levels, worst hold at FF, func and shift (``make check-flat``)
+     - not measured in r21, r14
+   * - flat timing of both levels, worst hold at FF in func and shift (``make check-flat``)
      - +8.3 ps, +5.2 ps
-     - r18 top on the r11 lane
+     - not measured in r21, r18 top with the r11 lane
+   * - static IR drop, partition, ``VDD`` and ``VSS``
+     - 0.20% (1.43 mV), 0.26% (1.79 mV)
+     - r21
    * - static IR drop, top, fed at the bumps, ``VDD`` and ``VSS``
      - 1.32% (9.26 mV), 1.24%
-     - r17
-   * - static IR drop, partition, ``VDD`` and ``VSS``
-     - 0.22%, 0.24%
-     - r11
+     - not measured in r21, r17
    * - static IR drop, summed (top and partition, worst rail of each)
      - 1.56%
-     - ``make check-targets`` on r11 and r17
-   * - DRC, windows checked and unjudged markers of the stock-block rules, top
+     - not measured in r21, ``make check-targets`` on r11 and r17
+   * - DRC, partition: windows checked, unjudged markers of the stock-block rules
+     - 36 of 70, 11,160
+     - r21
+   * - DRC, top: windows checked, unjudged markers of the stock-block rules
      - 108 of 540, 70,787
-     - r17
-   * - placed cells, block (four partitions and the top), against 109,000 planned
-     - 117,980
-     - r11 and r14
+     - not measured in r21, r17
+   * - placed cells, partition, against 23,000 planned
+     - 21,068
+     - r21
+   * - placed cells, top's own, against 17,000 planned
+     - 25,999
+     - not measured in r21, r18 (routed, not signed off)
+   * - mutants caught, partition's draw, all and control
+     - 100%, 100%
+     - r21
+   * - power of one partition on the workload activity
+     - 7.56 mW
+     - r21
    * - power of the block on the workload activity
      - 57.3 mW, of which 46.1 mW in the partitions and SRAMs
-     - r14
-   * - power of one partition on the workload activity
-     - 7.5 mW
-     - r11
+     - not measured in r21, r14
