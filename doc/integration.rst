@@ -395,7 +395,7 @@ Known weaknesses
 * Every invalid sync header on a locked lane realigns all four lanes, even one on an idle block, which carries no sample. ``beam_valid`` falls at once and is back within five epochs (6,400 core cycles) plus the latency from the lane pins to the output, as the specification's block lock section derives. The bench saw 2,638 to 3,908 core cycles from the header to the rise of ``beam_valid`` over 24 hits (doc/verification.rst, commit 238360c). No output is valid and wrong because of an invalid header, but the output lost grows with the link's bit error rate.
 * A bit error in a block's payload is not detected, because 64b/66b carries no check. The descrambler turns it into three wrong bits, 39 and 58 bits apart. It can give wrong samples with ``beam_valid`` high, a configuration word that the packet's CRC then rejects, or a wrong AM epoch, which matters only while the lanes hunt. No run injects payload errors.
 * 15 cycles of ``rx_valid`` low in the last sixth of an epoch, followed by an invalid header, delay the release by one AM against the header alone (scratch runs of ``lock_loss``). The cause was not traced, and the outage stays within the five epochs above. One surviving mutant of the top's draw acts only in such a case (in ``u_lane3`` the block lock's count of invalid headers also counts cycles with ``rx_valid`` low), and no run separated it from the RTL. For the other survivors, ``doc/verification.rst`` gives why the block's outputs cannot show them.
-* The top's Liberty views are still written the earlier way, by ``write_timing_model`` with the SDC's ``set_load`` in place and the latest arrival only. Each clock-to-output arc therefore holds the delay into 10 fF on top of the chip's load, and there is no early twin for hold. The outputs read pessimistic for setup, and optimistic for hold by the extra load's delay and by up to the spread between the latest and the earliest arrival. On the lane that spread reached about 12 ps at FF and 26 ps at SS (r16), and it was not measured on the top. The checks at the inputs are written as the lane's were before r16, without derate and without a slew axis. Chip hold timing should therefore read the block flat from the netlists, SPEF and SDC of both levels, or take the top view's hold as optimistic by up to 10 to 26 ps.
+* The top's Liberty views are still written the earlier way, by ``write_timing_model`` with the SDC's ``set_load`` in place and the latest arrival only. Each clock-to-output arc therefore holds the delay into 10 fF on top of the chip's load, and there is no early twin for hold. The outputs read pessimistic for setup, and optimistic for hold by the extra load's delay and by up to the spread between the latest and the earliest arrival. On the lane that spread reached about 12 ps at FF and 26 ps at SS (r16), and it was not measured on the top. The checks at the inputs are written as the lane's were before r16, without derate and without a slew axis. Chip hold timing should therefore read the block flat from the netlists, SPEF and SDC of both levels, or take the top view's hold as optimistic by the lane's spread, about 10 to 26 ps with the corner.
 * The bench does not run scan mode. ``make check-scan`` shifts every chain of both netlists instead, and capture with ``test_mode`` = 1 and ``scan_en`` = 0 is not timed.
 * The bench does not reach the 64-cycle hunt timeout of the lane alignment.
 * The DRC deck runs on a sample of the die's windows, and markers of the rules that stock blocks break too are not judged. ASAP7 has no LVS deck, so sign-off traces the GDS's metal and vias to the cells' pins and extracts no device, and at the top each partition is traced to its pins only. The figures are under Figures.
