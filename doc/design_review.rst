@@ -164,3 +164,14 @@ The routed design was checked against the plan once both levels signed off, by f
      - low
      - A pattern rule passes each path under ``build/flow`` to its absolute target.
      - ``make -q build/flow/bf_lane/6_placed.odb``
+   * - T11
+     - With the lane's outline sized from the synthesized area, the invalid header change brought one more row (a die of 93.744 x 63.180 um, 5,922.7 um2), which broke the partition's 5,900 um2 goal that chip integration plans its slots on.
+     - medium
+     - The outline is fixed at 93.744 x 62.910 um in ``flow/bf_lane/settings.tcl``, and the floorplan reports the utilization that it expects.
+     - the ``goals`` check of ``signoff run signoff/bf_lane.toml`` (runs/r21)
+   * - T12
+     - The top's ECO stopped in detailed routing on a pin of an untouched net (DRT-1231, ``u_parser/shadow_map[32]``), which had lost its access point to a new hold buffer beside it.
+     - medium
+     - The ECO reads such pins back from its log, destroys their nets' wires as well and routes again, at most three times.
+     - runs/r21
+
