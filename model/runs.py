@@ -5,6 +5,7 @@ from .tracker import D_FRACTION_BITS, D_MAX, RATE_MAX, RATE_MIN, RATE_SHIFT, Pai
 
 MU_UNIT = 1 << (D_FRACTION_BITS - 8)     # one step of mu in d
 SIDEREAL_RATE = 7_000_000_000_000        # about 1.5e-9 samples per epoch
+LANE_RATE_EPOCHS = 42                    # 40 compared, over 40,000 outputs
 
 
 # PARAMETERS
@@ -122,8 +123,8 @@ def workload():
     return run
 
 
-def ppm_run(name, seed, lanes):
-    run = Scenario(name, first_epoch=2, epochs=89, seed=seed, lanes=lanes)
+def ppm_run(name, seed, lanes, epochs=89):
+    run = Scenario(name, first_epoch=2, epochs=epochs, seed=seed, lanes=lanes)
     numbers = Numbers(seed)
     beam0 = Beam(straight_slots(4), 5, mixed_pairs(numbers, 2))
     beam1 = Beam(slots([15, 14, 13, 12, 11, 10, 9, 8, 7, 6, 5, 4, 3, 2, 1, 0], disabled=(0,)),
@@ -135,24 +136,35 @@ def ppm_run(name, seed, lanes):
     return run
 
 
+def slow_lanes():
+    return [Lane(ppm=-100, skew=12, gap_every=7, phase_ps=137), Lane(ppm=0, skew=0, phase_ps=750),
+            Lane(ppm=50, skew=5, gap_every=3, phase_ps=1363), Lane(ppm=100, skew=9, phase_ps=1976)]
+
+
+def fast_lanes():
+    return [Lane(ppm=-100, skew=0, phase_ps=1976), Lane(ppm=0, skew=4, gap_every=5, phase_ps=137),
+            Lane(ppm=50, skew=8, phase_ps=750), Lane(ppm=100, skew=12, gap_every=2, phase_ps=1363)]
+
+
 def ppm_slow_late():
-    run = ppm_run("ppm_slow_late", 0x5EED0002, [
-        Lane(ppm=-100, skew=12, gap_every=7, phase_ps=137),
-        Lane(ppm=0, skew=0, phase_ps=750),
-        Lane(ppm=50, skew=5, gap_every=3, phase_ps=1363),
-        Lane(ppm=100, skew=9, phase_ps=1976)])
+    run = ppm_run("ppm_slow_late", 0x5EED0002, slow_lanes())
     invalid_headers(run, 33, TARGET_AM, (0.9, 0.95, 0.99, 0.92, 0.97, 0.93, 0.98, 0.91))
     return run
 
 
 def ppm_fast_late():
-    run = ppm_run("ppm_fast_late", 0x5EED0003, [
-        Lane(ppm=-100, skew=0, phase_ps=1976),
-        Lane(ppm=0, skew=4, gap_every=5, phase_ps=137),
-        Lane(ppm=50, skew=8, phase_ps=750),
-        Lane(ppm=100, skew=12, gap_every=2, phase_ps=1363)])
+    run = ppm_run("ppm_fast_late", 0x5EED0003, fast_lanes())
     invalid_headers(run, 33, TARGET_DATA, (0.02, 0.97, 0.3, 0.55, 0.8, 0.12, 0.995, 0.45))
     return run
+
+
+# The lane rate runs take the seeds, lanes and pointing of the ppm runs with no fault at all.
+def lane_rate_slow():
+    return ppm_run("lane_rate_slow", 0x5EED0002, slow_lanes(), epochs=LANE_RATE_EPOCHS)
+
+
+def lane_rate_fast():
+    return ppm_run("lane_rate_fast", 0x5EED0003, fast_lanes(), epochs=LANE_RATE_EPOCHS)
 
 
 def latency():
@@ -327,4 +339,4 @@ def wrap():
 
 
 RUNS = [workload, ppm_slow_late, ppm_fast_late, latency, lane_reset, reset, lock_loss, config_pending, config_drop,
-        apply_unaligned, wrap, lane_faults]
+        apply_unaligned, wrap, lane_faults, lane_rate_slow, lane_rate_fast]

@@ -1,10 +1,13 @@
 # LANE RATE AND SKEW
 # The bench is rebuilt with tb/lane_monitor.sv bound into every lane, and the ppm runs are read
 # back per lane by scripts/lane_rate.py. The sign-off bench never includes the monitor.
+# The ppm runs of the sign-off bench carry invalid headers, and every realignment they cause can
+# overflow an elastic buffer while its lane waits at an AM. The lane rate runs are the same lanes
+# and pointing with no fault, so that any overflow they show is a real slip.
 BENCH_DIR ?= $(PROJECT_DIR)/build/bench
 BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/pinedale_bf.json'))['files']))")
 BENCH_MONITOR := $(BENCH_DIR)/monitor/obj/bench
-LANE_RATE_RUNS := ppm_slow_late ppm_fast_late
+LANE_RATE_RUNS := lane_rate_slow lane_rate_fast
 
 .PHONY: bench-lane-rate bench-lane-rate-bad
 
@@ -22,16 +25,16 @@ bench-lane-rate: $(BENCH_MONITOR)
 	done
 	python3 scripts/lane_rate.py $(addprefix $(BENCH_DIR)/monitor/,$(addsuffix .log,$(LANE_RATE_RUNS)))
 
-# Each kind of slip must fail the check once. Lane 3 of ppm_fast_late runs 20 blocks late, past
-# the 16 that the FIFOs hold, and overflows lane 0. Lane 1 of ppm_slow_late takes one bad header
-# on a data block, which drops it.
+# The slip check must fail on a lane pushed past the 16 blocks that the FIFOs hold. The late lane
+# is at +100 ppm in lane_rate_fast and at -100 ppm in lane_rate_slow, 20 blocks behind the earliest.
+# A single bad header no longer makes a slip, because the lanes realign on it, so it is not a case here.
 bench-lane-rate-bad: $(BENCH_MONITOR)
-	$(BENCH_MONITOR) +verilator+seed+1 +test=ppm_fast_late +late_lane=3 +late_blocks=8 +period_ns=1 \
-	  > $(BENCH_DIR)/monitor/late_lane.log 2>&1 || true
-	$(BENCH_MONITOR) +verilator+seed+1 +test=ppm_slow_late +fault_lane=1 +fault_ns=20000 +period_ns=1 \
-	  > $(BENCH_DIR)/monitor/dropped_block.log 2>&1 || true
+	$(BENCH_MONITOR) +verilator+seed+1 +test=lane_rate_fast +late_lane=3 +late_blocks=8 +period_ns=1 \
+	  > $(BENCH_DIR)/monitor/late_fast.log 2>&1 || true
+	$(BENCH_MONITOR) +verilator+seed+1 +test=lane_rate_slow +late_lane=0 +late_blocks=8 +period_ns=1 \
+	  > $(BENCH_DIR)/monitor/late_slow.log 2>&1 || true
 	status=0; \
-	for run in late_lane dropped_block; do \
+	for run in late_fast late_slow; do \
 	  if python3 scripts/lane_rate.py $(BENCH_DIR)/monitor/$$run.log > $(BENCH_DIR)/monitor/$$run.txt; then \
 	    echo "the slip check passed $$run"; status=1; fi; \
 	  cat $(BENCH_DIR)/monitor/$$run.txt; \

@@ -11,7 +11,8 @@ from model.coding import (
 )
 from model.datapath import Beam, Datapath, fractional_delay, sample, straight_slots, tree_word
 from model.runs import (
-    MU_UNIT, SIDEREAL_RATE, Numbers, crossing, lock_loss, mixed_pairs, ppm_fast_late, ppm_slow_late,
+    MU_UNIT, SIDEREAL_RATE, Numbers, crossing, lane_rate_fast, lane_rate_slow, lock_loss, mixed_pairs, ppm_fast_late,
+    ppm_slow_late,
 )
 from model.scenario import (
     EVENT_BAD_HEADER, EVENT_BAD_IDLE, EVENT_BAD_SPREAD, EVENT_DIRTY_IDLES, EVENT_FILL, EVENT_OUTAGE, SLOT_PS,
@@ -313,6 +314,18 @@ def test_header_runs_cover_every_lane_and_header(factory, target):
         if disruption.note.startswith("invalid header"):
             epoch = run.epoch_of(disruption.time_ps)
             assert {epoch - 1, epoch - 2} & required and run.epoch_of(disruption.settle_ps) + 5 in required
+
+
+@pytest.mark.parametrize("factory, source", [(lane_rate_slow, ppm_slow_late), (lane_rate_fast, ppm_fast_late)])
+def test_lane_rate_runs_have_no_fault(factory, source):
+    run, ppm = factory(), source()
+    run.validate()
+    assert run.lanes == ppm.lanes and run.seed == ppm.seed
+    assert [(packet.words, packet.start_ps) for packet in run.packets] == [
+        (packet.words, packet.start_ps) for packet in ppm.packets]
+    assert not run.events and not run.disruptions
+    assert sorted({lane.ppm for lane in run.lanes}) == [-100, 0, 50, 100]
+    assert max(lane.skew for lane in run.lanes) == 12
 
 
 def test_lock_loss_on_idle_blocks():
