@@ -17,6 +17,8 @@ Runs
      - sustained traffic with two pointed beams; throughput figure and the activity for power
    * - ``ppm_slow_late``, ``ppm_fast_late``
      - lanes at -100, 0, +50 and +100 ppm, 12 blocks of skew with the late lane at each ppm extreme, rx gaps, two pointings, over 42,000 core cycles; then eight single invalid headers seven epochs apart, on AMs in ``ppm_slow_late`` and on data blocks at phases 0.02 to 0.995 of an epoch in ``ppm_fast_late``
+   * - ``lane_rate_slow``, ``lane_rate_fast``
+     - the lanes and pointings of the two ppm runs with no fault, over 42 epochs, for ``make bench-lane-rate`` and not in the sign-off bench
    * - ``latency``
      - zero station delay; release latency figure
    * - ``lane_reset``
@@ -55,7 +57,9 @@ A single invalid header goes on the next data, idle or AM block of one lane afte
 Lane rate and skew
 ------------------
 
-The requirement is a run with the lanes at -100, 0, +50 and +100 ppm and up to 12 blocks of skew, bit-exact to the model over 40,000 core cycles with no slip. ``ppm_slow_late`` and ``ppm_fast_late`` drive it, with the late lane at each ppm extreme. The sign-off bench sees only the top's ports, so the figures per lane come from ``make bench-lane-rate``. It builds the same bench with ``tb/lane_monitor.sv`` bound into every ``bf_lane``, runs both cases and reads the logs with ``scripts/lane_rate.py``. The monitor reads the lane's own nets, which the sign-off bench must not do, so it is never part of the sign-off build.
+The requirement is a run with the lanes at -100, 0, +50 and +100 ppm and up to 12 blocks of skew, bit-exact to the model over 40,000 core cycles with no slip. The sign-off bench sees only the top's ports, so the figures per lane come from ``make bench-lane-rate``. It builds the same bench with ``tb/lane_monitor.sv`` bound into every ``bf_lane``, runs ``lane_rate_slow`` and ``lane_rate_fast`` and reads the logs with ``scripts/lane_rate.py``. The monitor reads the lane's own nets, which the sign-off bench must not do, so it is never part of the sign-off build.
+
+The two lane rate runs have the seeds, lanes and pointings of ``ppm_slow_late`` and ``ppm_fast_late``, with the late lane at each ppm extreme, but no fault of any kind. They are not sign-off runs. The ppm runs of the sign-off bench carry invalid headers, and during the hunt after each one a lane waiting at its head AM overflows its elastic buffer, which the monitor cannot tell from a slip. Each lane rate run lasts 42 epochs, so that 40 epochs and 41,216 outputs are compared after the release.
 
 We count a slip when a lane loses or repeats a block against the others. The monitor counts two kinds:
 
@@ -64,12 +68,14 @@ We count a slip when a lane loses or repeats a block against the others. The mon
 
 A sample that is neither the expected one nor two samples off counts as wrong, which fails the run as well. The fills are the least and most entries of the elastic buffer (write pointer less read pointer, both read in the core domain) and of the deskew FIFO (``dsk_level``), taken every core cycle from the AM pop of a release to the next flush.
 
-On the RTL at commit f922ecf, and on the top's final netlist with the monitor added to the gate simulation's build, both runs give 0 slips on every lane. The leading lane's deskew FIFO reaches all 16 entries at 12 blocks of skew, and no elastic buffer holds more than 3 blocks (runs/r15_lane_rate.rst).
+On the RTL at commit 47a3503 both runs give 0 slips on every lane over 54,720 core cycles. The leading lane's deskew FIFO reaches all 16 entries at 12 blocks of skew, and no elastic buffer holds more than 3 blocks (runs/r15_lane_rate.rst).
 
-``make bench-lane-rate-bad`` makes each kind of slip once, and passes only if the slip check fails on both runs:
+``make bench-lane-rate-bad`` passes only if the slip check fails on both of its runs:
 
-* ``ppm_fast_late`` with ``+late_lane=3 +late_blocks=8`` puts lane 3 20 blocks behind lane 0, past the 16 that the alignment can absorb (specification, "Lane alignment"). Lane 0 overflows 33 times, once in each epoch, and no epoch is compared.
-* ``ppm_slow_late`` with ``+fault_lane=1 +fault_ns=20000`` gives lane 1 one bad sync header at 20 us, on a data block, which the lane drops. The monitor counts one slip at sample 158 of epoch 17, and the bench fails on the outputs of that epoch. This is the known weakness of the block lock below.
+* ``lane_rate_fast`` with ``+late_lane=3 +late_blocks=8`` puts lane 3 (+100 ppm) 20 blocks behind lane 0, past the 16 that the alignment can absorb (specification, "Lane alignment"). Lane 0 overflows 43 times, once in each epoch, and no epoch is compared.
+* ``lane_rate_slow`` with ``+late_lane=0 +late_blocks=8`` does the same with lane 0 (-100 ppm), and lane 1 overflows 43 times.
+
+A single bad header (``+fault_lane``) used to be the second case, because the lane dropped the block and ran two samples behind. The lanes now realign on it, so the monitor counts no slip. On ``lane_rate_slow`` the bench fails only because three required epochs are not compared.
 
 Partition ports and resets
 --------------------------
@@ -298,5 +304,6 @@ Known weaknesses
 * The fill lead of 21 cycles was set by watching lane 2's elastic buffer from a debug copy of the bench, so this stimulus, unlike the rest, rests on the RTL. So do the overflow leads: a lead of 26 did not overflow lane 0, as ``wrap`` showed by failing, and 32 was taken instead. A change that makes it overflow lane 2 shows as missing epochs in ``wrap``, but a change that leaves the buffer one block short of full passes without filling it.
 * Only lane 2's elastic buffer is filled, and only lane 0 is held out of lock after ``rst_n``.
 * Scan mode is not run by this bench. ``make check-scan`` shifts every chain of the netlists instead.
-* CI does not run ``make bench-lane-rate`` or ``make bench-lane-rate-bad``. The sign-off bench still passes both ppm runs at both levels, but the slip count and the fills are only as current as the last run of those targets.
+* CI does not run ``make bench-lane-rate`` or ``make bench-lane-rate-bad``, and the lane rate runs are not in the sign-off bench. The slip count and the fills are only as current as the last run of those targets.
+* The monitor counts an elastic buffer overflow during a hunt as a slip, so it gives no slip count for runs with faults that realign the lanes.
 * The rules of the lane ports bind at a release only as far as the top's bench sees them, because both benches that check them are extra benches.

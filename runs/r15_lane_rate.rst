@@ -101,6 +101,73 @@ The tool records one catching run for each mutant, here always ``bf_lane_tb``. R
 
 The model's tests (``python3 -m pytest -q tests``, 30 passed) and ``python3 -m model.make_cases --check`` (12 case files match) pass.
 
+Lane rate runs without faults
+-----------------------------
+
+Since the invalid header change, ``ppm_slow_late`` and ``ppm_fast_late`` each carry eight single invalid headers and last 114,880 core cycles. Every header realigns the lanes, and during the hunt a lane that waits at its head AM overflows its elastic buffer. The monitor counts each such overflow as a slip, so ``make bench-lane-rate`` failed with 11 slips::
+
+   | ppm_slow_late | 0 | -100 | 12 | 114880 | 103896 | 64256 | 55 | 82 | 4 | 0 to 2 | 0 to 4 |
+   | ppm_fast_late | 3 | 100 | 12 | 114880 | 109123 | 68544 | 62 | 89 | 1 | 0 to 2 | 0 to 4 |
+   slip check: FAIL, 11 slips
+
+The requirement asks for a run without such faults, so the model now writes two more case files, ``lane_rate_slow`` and ``lane_rate_fast``. They take the seeds, lanes (ppm, skew, gaps, phases) and both pointings of the ppm runs, with no event of any kind, and last 42 epochs so that more than 40,000 outputs are compared. The twelve case files of the sign-off bench are unchanged, and the bench picks the new ones by ``+test`` alone. ``make bench-lane-rate`` at commit 47a3503::
+
+   | lane_rate_slow | 0 | -100 | 12 | 54720 | 54107 | 41216 | 40 | 43 | 0 | 0 to 2 | 1 to 4 |
+   | lane_rate_fast | 0 | -100 | 0 | 54720 | 54106 | 41216 | 40 | 43 | 0 | 0 to 3 | 13 to 16 |
+   slip check: PASS, 0 slips
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lane
+     - ppm
+     - Skew (blocks)
+     - Slips
+     - Elastic buffer fill
+     - Deskew FIFO fill
+   * - ``lane_rate_slow``
+     - 0, 1, 2, 3
+     - -100, 0, +50, +100
+     - 12, 0, 5, 9
+     - 0, 0, 0, 0
+     - 0 to 2 on every lane
+     - 1 to 4, 13 to 16, 8 to 12, 4 to 7
+   * - ``lane_rate_fast``
+     - 0, 1, 2, 3
+     - -100, 0, +50, +100
+     - 0, 4, 8, 12
+     - 0, 0, 0, 0
+     - 0 to 3, 0 to 2, 0 to 2, 0 to 2
+     - 13 to 16, 9 to 12, 5 to 8, 1 to 4
+
+Each run lasts 54,720 core cycles from the release of ``rst_n``, of which every lane is aligned for 54,107 (``lane_rate_slow``) or 54,106 (``lane_rate_fast``). Each compares 41,216 outputs and 40 whole epochs against the model, and every lane pops 43 AMs. The fills are those of the earlier 32-epoch runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ppm_slow_late``, ``ppm_fast_late`` (with invalid headers)
+     - ``lane_rate_slow``, ``lane_rate_fast``
+   * - Core cycles run
+     - 114,880
+     - 54,720
+   * - Outputs compared
+     - 64,256 and 68,544
+     - 41,216 and 41,216
+   * - Slips
+     - 10 and 1
+     - 0 and 0
+
+The bad single header no longer serves ``make bench-lane-rate-bad``. With ``+fault_lane=1 +fault_ns=20000`` the lanes realign on it and the monitor counts no slip. On ``lane_rate_slow`` the slip check passes and the bench fails only because epochs 17 to 19 are not compared. On ``ppm_slow_late`` the check still failed, but only on the 10 overflows of the scheduled headers. The target now pushes the late lane of each new run 8 blocks further back, 20 blocks behind the earliest lane, and passes because the slip check fails on both::
+
+   | late_fast | 0 | -100 | 0 | 54720 | 190 | 0 | 0 | 43 | 43 | 5 to 8 | 15 to 15 |
+   slip check: FAIL, 43 slips
+   | late_slow | 1 | 0 | 0 | 54720 | 198 | 0 | 0 | 43 | 43 | 5 to 8 | 15 to 15 |
+   slip check: FAIL, 43 slips
+
+``python3 -m pytest -q tests`` (40 passed, with a new test that the lane rate runs match the ppm runs and carry no fault) and ``python3 -m model.make_cases --check`` (14 case files match) pass. The new runs have not been run on a netlist, and the sign-off was not run again, since neither its bench nor its runs changed.
+
 Not checked
 -----------
 
@@ -108,3 +175,5 @@ Not checked
 * Extra benches are not run by ``gatesim``, so neither has been run on a netlist.
 * The monitor reads the elastic buffer's binary pointers from both domains in the core clock, so its fill is the instantaneous count and not what the synchronized pointers show.
 * The monitor has not been run on the lane's netlist, where the nets that it reads no longer exist.
+* ``lane_rate_slow`` and ``lane_rate_fast`` have been run on the RTL only, from seed 1.
+* The monitor counts an elastic buffer overflow during a hunt as a slip, so it gives no slip count for the sign-off ppm runs.
