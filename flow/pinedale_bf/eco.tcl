@@ -72,3 +72,47 @@ foreach net [$block getNets] {
   incr split
 }
 puts "ECO: $split clock leaves split"
+
+# ROUTER RETRY
+# The router can stop on a pin of an untouched net that lost its access point to a new hold buffer
+# beside it (DRT-1231, u_parser/shadow_map[32] in r21). The stage's own retry reads the pins from
+# the log, which is not yet written out at that point, so here the router's messages are captured
+# instead. The nets of such pins lose their wires as well, and the route runs again.
+rename detailed_route eco_detailed_route
+proc detailed_route {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {eco_detailed_route {*}$args} message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+
+    set stranded [dict create]
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO: no instance for the pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      dict set stranded [$net getName] $net
+    }
+    if {![dict size $stranded]} {
+      error "ECO: $message, and no pin of it among the router's messages"
+    }
+
+    puts "ECO: [dict size $stranded] nets without an access point lose their wires, route [expr {$attempt + 1}]"
+    global_route -start_incremental
+    dict for {name net} $stranded {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+}
