@@ -85,28 +85,49 @@ proc detailed_route {args} {
     utl::teeStringBegin
     set failed [catch {eco_detailed_route {*}$args} message]
     set messages [utl::teeStringEnd]
+
+    # Shorts that the router leaves between a new net and an old one are routed again with
+    # both nets free.
     if {!$failed} {
-      return
-    }
-    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
-      error $message
-    }
-
-    set stranded [dict create]
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "ECO: no instance for the pin $pin"
+      set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
+      set stranded [dict create]
+      set file [open $report]
+      foreach {line names} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $file]] {
+        foreach {token name} [regexp -all -inline {net:(\S+)} $names] {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set stranded $name $net
+          }
+        }
       }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      dict set stranded [$net getName] $net
-    }
-    if {![dict size $stranded]} {
-      error "ECO: $message, and no pin of it among the router's messages"
+      close $file
+      if {![dict size $stranded]} {
+        return
+      }
+      if {$attempt == 3} {
+        puts "ECO: [dict size $stranded] nets are left in routing violations"
+        return
+      }
+      puts "ECO: [dict size $stranded] nets in routing violations lose their wires, route [expr {$attempt + 1}]"
+    } elseif {$attempt == 3 || ![string match *DRT-1231* $message]} {
+      error $message
+    } else {
+      set stranded [dict create]
+      foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+          error "ECO: no instance for the pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        dict set stranded [$net getName] $net
+      }
+      if {![dict size $stranded]} {
+        error "ECO: $message, and no pin of it among the router's messages"
+      }
+      puts "ECO: [dict size $stranded] nets without an access point lose their wires, route [expr {$attempt + 1}]"
     }
 
-    puts "ECO: [dict size $stranded] nets without an access point lose their wires, route [expr {$attempt + 1}]"
     global_route -start_incremental
     dict for {name net} $stranded {
       if {[$net getWire] ne "NULL"} {
