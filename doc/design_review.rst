@@ -172,6 +172,6 @@ The routed design was checked against the plan once both levels signed off, by f
    * - T12
      - The top's ECO stopped in detailed routing on a pin of an untouched net (DRT-1231, ``u_parser/shadow_map[32]``), which had lost its access point to a new hold buffer beside it.
      - medium
-     - The ECO reads such pins back from its log, destroys their nets' wires as well and routes again, at most three times.
-     - runs/r21
+     - The top's ECO captures the router's messages, destroys the wires of such pins' nets, and routes again. The second route then left 14 shorts on M2 between new and old nets, so both nets of every violation are freed and routed again, at most three routes in all.
+     - runs/r21 (the top's sign-off of the fixed stage had not ended when this table was written)
 

@@ -5,7 +5,7 @@ PINEDALE-BF is delivered to the chip as one hard block, ``pinedale_bf``. It hold
 
 The views are built by ``make -j 2 handoff`` from the signed-off databases and the sign-off run folders, into ``build/handoff/pinedale_bf`` and ``build/handoff/bf_lane``, and each folder has a ``MANIFEST.tsv`` with the size and SHA-256 of every file. The target stops if a database, GDS or lane view is not the one that its level's sign-off judged. Each figure below names the run that made it, and each is given once, so that a later run can refresh it in one place. The layout is under Outline and Supplies, the clock insertion under Clocks, the scan chains under Scan, and every other result under Figures.
 
-The release run r21 ran ``make signoff`` on commit 9ee808e, after a first pass on a48e439 that stopped in the top's func ECO. The lane signed off on both commits with the same figures. The top's sign-off of r21 had not ended when these notes were written (see Known weaknesses), so every figure of the top that needs it is marked "not measured in r21" and keeps the run it came from.
+The release run r21 ran ``make signoff`` in a clean checkout from commit dfdaa38 and was carried on in the same checkout through four fixes of the flow, up to 31a05cc (runs/r21_release.rst). The lane signed off with the same figures at each step. The top's sign-off of r21 had not ended when these notes were written (see Known weaknesses), so every figure of the top that needs it is marked "not measured in r21" and keeps the run it came from.
 
 Outline and placement
 ---------------------
@@ -391,7 +391,7 @@ These figures rest on estimates and are less certain than the rest:
 Known weaknesses
 ----------------
 
-* These notes hold no sign-off of the top from r21. On commit a48e439 the top's flow stopped in the func ECO, where detailed routing found no access point on a scan flop's pin (``DRT-1231`` on ``u_parser/shadow_map[32]$_DFFE_PP_/SI``). Commit 9ee808e routes such a net again, and the top was rebuilt on it from its floorplan, but its sign-off, the project checks and ``make handoff`` had not ended when these notes were written. The last top sign-off that passed is r14, on the lane, power grid and clock trees of that time.
+* These notes hold no sign-off of the top from r21. Its ECO stage stopped twice in detailed routing, on a pin without an access point (``DRT-1231`` on ``u_parser/shadow_map[32]$_DFFE_PP_/SI``) and then on 14 shorts between new and old nets. The stage now routes such nets again with their wires freed (31a05cc), and the top's sign-off, the project checks and ``make handoff`` had not ended when these notes were written. The last top sign-off that passed is r14, on the lane, power grid and clock trees of that time.
 * Every invalid sync header on a locked lane realigns all four lanes, even one on an idle block, which carries no sample. ``beam_valid`` falls at once and is back within five epochs (6,400 core cycles) plus the latency from the lane pins to the output, as the specification's block lock section derives. The bench saw 2,638 to 3,908 core cycles from the header to the rise of ``beam_valid`` over 24 hits (doc/verification.rst, commit 238360c). No output is valid and wrong because of an invalid header, but the output lost grows with the link's bit error rate.
 * A bit error in a block's payload is not detected, because 64b/66b carries no check. The descrambler turns it into three wrong bits, 39 and 58 bits apart. It can give wrong samples with ``beam_valid`` high, a configuration word that the packet's CRC then rejects, or a wrong AM epoch, which matters only while the lanes hunt. No run injects payload errors.
 * 15 cycles of ``rx_valid`` low in the last sixth of an epoch, followed by an invalid header, delay the release by one AM against the header alone (scratch runs of ``lock_loss``). The cause was not traced, and the outage stays within the five epochs above. One surviving mutant of the top's draw acts only in such a case (in ``u_lane3`` the block lock's count of invalid headers also counts cycles with ``rx_valid`` low), and no run separated it from the RTL. For the other survivors, ``doc/verification.rst`` gives why the block's outputs cannot show them.
@@ -405,7 +405,7 @@ Known weaknesses
 Figures
 -------
 
-The lane's figures come from its sign-off report of r21 on commit 9ee808e. The top's come from earlier runs, since the top's sign-off, ``make checks`` and ``make check-targets`` of r21 had not ended.
+The lane's figures come from its sign-off report of r21. The top's come from earlier runs, since the top's sign-off, ``make checks`` and ``make check-targets`` of r21 had not ended.
 
 .. list-table::
    :header-rows: 1

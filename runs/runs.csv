@@ -22,3 +22,4 @@ r17,top IR drop fed from the bumps with M9 under the bump columns,pinedale_bf,ro
 r18,top tree leaves and scan chains along the tree,pinedale_bf,sign-off timing only: PARTIAL (timing groups pass),72.3,0.0,25.0,0,,3522.2,25999
 r19,Gray buses of the placed partitions,pinedale_bf with four bf_lane,routed (flat sta),,,,,,,
 r20,lane scan chains along the clock trees,bf_lane,sign-off timing only: PARTIAL (timing groups pass),145.3,0.0,8.6,,0,3089.8,21037
+r21,one make signoff from a clean checkout (lane signed off; top ECO routing after four flow fixes),both,bf_lane sign-off PASS; pinedale_bf not yet judged,134.0,0.0,14.2,0,0,3094.0,21068

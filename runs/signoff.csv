@@ -1,19 +1,19 @@
 name,figure,value
 bf_lane,bench_input_samples_per_kcycle,12800
 bf_lane,bench_release_latency_cycles,20
-bf_lane,cell_area_um2,3191.11
+bf_lane,cell_area_um2,3093.99
 bf_lane,core_area_um2,5563.73
 bf_lane,die_area_um2,5897.44
 bf_lane,excepted_endpoints,178
 bf_lane,exceptions,18
-bf_lane,hold_slack_ns,0.008256
+bf_lane,hold_slack_ns,0.0142
 bf_lane,max_delays_ns,0.8
 bf_lane,period_ns,1
-bf_lane,power_mw,7.5111
-bf_lane,setup_slack_ns,0.153802
-bf_lane,synth_cells,19573
-bf_lane,timed_endpoints,15022
-bf_lane,wire_length_um,74885.5
+bf_lane,power_mw,7.55604
+bf_lane,setup_slack_ns,0.134035
+bf_lane,synth_cells,19730
+bf_lane,timed_endpoints,15026
+bf_lane,wire_length_um,81887.9
 pinedale_bf,bench_input_samples_per_kcycle,12800
 pinedale_bf,bench_release_latency_cycles,20
 pinedale_bf,cell_area_um2,3656.75
