@@ -191,7 +191,7 @@ $(BUILD_DIR)/pinedale_bf/final.gds: $(BUILD_DIR)/pinedale_bf/final.def $(BUILD_D
 bf_lane-views: $(LANE_VIEWS)
 
 $(LANE_VIEWS) &: $(BUILD_DIR)/bf_lane/final.odb $(BUILD_DIR)/bf_lane/final.spef \
-	$(call stamp,flow/scripts/views.tcl flow/sdc/bf_lane.sdc)
+	$(call stamp,flow/scripts/views.tcl flow/scripts/timing_model.tcl flow/sdc/bf_lane.sdc)
 	for corner in slow fast typical; do \
 	  cd $(BUILD_DIR)/bf_lane && VIEW_CORNER=$$corner PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LEVEL=bf_lane NUM_CORES=$(NUM_CORES) \

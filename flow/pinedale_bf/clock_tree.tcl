@@ -37,8 +37,12 @@ proc clock_root {name port x y} {
   return $output
 }
 
-# Each H has a centre, two arms and four leaves on one row above the partitions. Its leaves stand
-# right above the pins that it feeds, so the four pins are reached alike.
+# Each H has a centre, two relays, two arms and four leaves on one row above the partitions. Its
+# leaves stand right above the pins that it feeds, so the four pins are reached alike. Without the
+# relays the centre drove 208 um of wire to both arms, with 108 to 134 ps of slew at their inputs,
+# and the router's choice of layers on one side set the arms 18 ps apart at SS (r23: the east half
+# ran 48 um on M4, the west half nearly all on M6). A relay halfway to each arm cuts every run to
+# about 52 um, whose delay is a quarter of the long run's and follows its layers that much less.
 proc clock_h {prefix input pins x_of_pin y} {
   global clock_root_buffer
   set centre_x [expr {([lindex $x_of_pin 1] + [lindex $x_of_pin 2]) / 2}]
@@ -46,7 +50,9 @@ proc clock_h {prefix input pins x_of_pin y} {
   foreach arm {0 1} {
     set first [expr {2 * $arm}]
     set arm_x [expr {([lindex $x_of_pin $first] + [lindex $x_of_pin [expr {$first + 1}]]) / 2}]
-    set arm_net [clock_buffer ${prefix}_h_arm$arm $clock_root_buffer $arm_x $y $centre_net]
+    set relay_net [clock_buffer ${prefix}_h_relay$arm $clock_root_buffer \
+      [expr {($centre_x + $arm_x) / 2}] $y $centre_net]
+    set arm_net [clock_buffer ${prefix}_h_arm$arm $clock_root_buffer $arm_x $y $relay_net]
     foreach lane [list $first [expr {$first + 1}]] {
       set leaf_net [clock_buffer ${prefix}_h_lane$lane $clock_root_buffer [lindex $x_of_pin $lane] $y $arm_net]
       [lindex $pins $lane] connect $leaf_net
@@ -121,6 +127,53 @@ puts [format "Clock: register sinks span %.1f by %.1f um, cluster diameter given
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $cluster_diameter -balance_levels -repair_clock_nets -apply_ndr none
+
+# REGISTERS ON BRANCH NETS
+# The builder hangs a few registers on a branch net beside the next level's buffers (four in r23:
+# centre_sum[148], g_beam[0].u_beam/u_tree_y/total[1], g_beam[1].u_beam/valid_pipe[3] and
+# g_beam[1].u_beam/u_crossbar/slots[83]). They took their clock a buffer ahead of the rest, 16 to
+# 22 ps early at SS in the flat read, and set the flat core_clk skew. Each such group gets a leaf
+# buffer of its own beside it, so that every register stands as deep in the tree as the others.
+# The leaf's name starts with clkbuf, so the scan chains and the SRAMs below take it as a leaf.
+set branch_leaves 0
+set branch_nets [list $register_net]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    lappend branch_nets [[$inst findITerm Y] getNet]
+  }
+}
+foreach net $branch_nets {
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {[string match clkbuf* [$load getName]]} {
+      incr buffers
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$buffers || ![llength $registers]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $registers]
+  set leaf_net [clock_buffer clkbuf_branch_leaf$branch_leaves $clock_root_buffer \
+    [ord::dbu_to_microns [expr {round($sum_x / $count)}]] [ord::dbu_to_microns [expr {round($sum_y / $count)}]] $net]
+  foreach iterm $registers {
+    puts "Clock: [[$iterm getInst] getName] moved from branch net [$net getName] to a leaf of its own"
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  incr branch_leaves
+}
+puts "Clock: $branch_leaves leaf buffers added for registers on branch nets"
 
 # Each SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds the
 # register tree's nearest leaf buffer, so it is clocked with that leaf's registers. Hung on the

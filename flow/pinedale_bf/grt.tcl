@@ -43,9 +43,6 @@ puts "GRT: $low_nets clock trunk nets run under [lindex [split $clock_layers -] 
 propagate_clocks
 estimate_parasitics -global_routing
 read_tree_constraints
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_clock_skew -digits 1
+report_global_route_timing
 
 save_stage 8_grt.odb

@@ -28,10 +28,6 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/8_grt_congestion_final.rpt -verbose
 
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_clock_skew -digits 1
+report_global_route_timing
 
 save_stage 8_grt.odb

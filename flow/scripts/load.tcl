@@ -97,6 +97,15 @@ proc load_stage {odb {corners slow}} {
   read_constraints
 }
 
+# Slack at both ends and the tree's skew, with the parasitics of the global route
+proc report_global_route_timing {} {
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_clock_skew -digits 1
+}
+
 proc save_stage {odb} {
   global build
   write_db $build/$odb
