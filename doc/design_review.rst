@@ -179,4 +179,9 @@ The routed design was checked against the plan once both levels signed off, by f
      - medium
      - The top routes again in full after that repair (``flow/pinedale_bf/grt.tcl``), which keeps every clock net on M4 to M7, and lists each clock trunk net with more guides under M4 than its pins bring.
      - ``make check-flat`` (runs/r22, runs/r23)
+   * - T14
+     - After T13 the flat ``core_clk`` skew still read 102.4 ps at SS in r23. Four of the top's registers hung on branch nets of their tree, beside the next level's buffers, and took their clock a buffer early (16 to 22 ps before the next earliest register). The H's centre drove 208 um of wire to both arms, with 108 to 134 ps of slew at their inputs, so the router's choice of M4 on the crowded east half set the two arms 18 ps apart, and lanes 2 and 3 took their clock 14 ps after lanes 0 and 1.
+     - medium
+     - After the tree is built, each group of registers on a branch net gets a leaf buffer of its own beside it, and a relay buffer halfway along each half of the H's centre run cuts every run of the H to about 52 um (``flow/pinedale_bf/clock_tree.tcl``).
+     - ``make check-flat`` (runs/r24: 63.4 ps at SS, 55.3 ps at FF)
 

@@ -5,14 +5,14 @@ PINEDALE-BF is delivered to the chip as one hard block, ``pinedale_bf``. It hold
 
 The views are built by ``make -j 2 handoff`` from the signed-off databases and the sign-off run folders, into ``build/handoff/pinedale_bf`` and ``build/handoff/bf_lane``, and each folder has a ``MANIFEST.tsv`` with the size and SHA-256 of every file. The target stops if a database, GDS or lane view is not the one that its level's sign-off judged. Each figure below names the run that made it, and each is given once, so that a later run can refresh it in one place. The layout is under Outline and Supplies, the clock insertion under Clocks, the scan chains under Scan, and every other result under Figures.
 
-The figures come from the release run r23 on commit 220d152 (runs/r23_release.rst), in which both levels give SIGNOFF PASS and pass ``signoff run --release``. r23 continued the clean-checkout run r22 in its build folder from the top's global route on. Its floorplans, power grids, placements and clock trees are byte-identical to those of the clean runs r21 and r22. One project check misses in r23, the flat ``core_clk`` skew at SS (see Known weaknesses).
+The figures come from r24 on commit b5e47d9 (runs/r24_signoff.rst), one ``make signoff`` from a clean checkout, in which both levels give SIGNOFF PASS and pass ``signoff run --release``, and every project check passes. Its floorplans, power grids and placements are byte-identical to those of the earlier clean runs r21 and r22, and its partition to theirs throughout.
 
 Outline and placement
 ---------------------
 
-The block is a rectangle of 448.848 x 114.750 um (51,505 um2) in r23, with its origin at the south-west corner. The lane inputs, the beam outputs, ``core_clk`` and ``rst_n`` are all on the south edge, which should therefore face the PHY lanes and the channelizer. The scan ports are on the west edge.
+The block is a rectangle of 448.848 x 114.750 um (51,505 um2) in r24, with its origin at the south-west corner. The lane inputs, the beam outputs, ``core_clk`` and ``rst_n`` are all on the south edge, which should therefore face the PHY lanes and the channelizer. The scan ports are on the west edge.
 
-Inside, the partitions sit in a row along the south edge, all R0, above a strip of 2.16 um that holds the lane input buffers. The top band north of them holds the alignment, tracker and coefficient SRAM at the centre, the crossbars and adder trees east of centre, and the station SRAMs at the east end. The macros are placed as follows, as the floorplan stage placed them in r14 and again, unchanged, in r21 to r23 (``2_floorplan.log``). The partition's outline is fixed in ``flow/bf_lane/settings.tcl``, and the lane of r23 came out at 56.0% utilization within it.
+Inside, the partitions sit in a row along the south edge, all R0, above a strip of 2.16 um that holds the lane input buffers. The top band north of them holds the alignment, tracker and coefficient SRAM at the centre, the crossbars and adder trees east of centre, and the station SRAMs at the east end. The macros are placed as follows, as the floorplan stage placed them in r14 and again, unchanged, in r21 to r24 (``2_floorplan.log``). The partition's outline is fixed in ``flow/bf_lane/settings.tcl``, and the lane of r24 came out at 56.0% utilization within it.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ Inside, the partitions sit in a row along the south edge, all R0, above a strip 
 Pins
 ----
 
-Every signal pin is on the south or the west edge. The order, layer, centre and width of each are in the generated table ``doc/pin_order_pinedale_bf.rst``, which runs west to east along the south edge and then north to south on the west edge. Both tables were written by ``make handoff-doc`` from the databases of r23, and ``make handoff`` checks that they are current. ``doc/pin_order_bf_lane.rst`` gives the same for the partition, for reference only, since its pins are inside the block.
+Every signal pin is on the south or the west edge. The order, layer, centre and width of each are in the generated table ``doc/pin_order_pinedale_bf.rst``, which runs west to east along the south edge and then north to south on the west edge. Both tables were written by ``make handoff-doc`` from the databases of r24, the same as from those of r23, and ``make handoff`` checks that they are current. ``doc/pin_order_bf_lane.rst`` gives the same for the partition, for reference only, since its pins are inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +133,7 @@ The chip must place the block so that its bumps land on these positions. At any 
      - 1.6
      - three straps of a column's net, 5.28 um apart, under each bump column, none between the columns
 
-The middle strap of each group lies 1.328 um west of its column's centre, so the whole group stays inside the pad. In r23 (``3_pdn.odb``, the same as in r21) the ``VDD`` straps are centred at x = 7.816, 13.096 and 18.376 um plus 40k, and the ``VSS`` straps at x = 27.816, 33.096 and 38.376 um plus 40k (k = 0 to 10), 33 a rail. They run the full height of the core, from y = 0.531 to 113.409 um. The 21 M8 straps of each net are centred from y = 2.54 um (``VSS``) and 5.18 um (``VDD``) at 5.28 um. M7 and the layers below keep the pitch of the earlier grid (M7 at 21.6 um for each net), as the specification's power grid section gives them.
+The middle strap of each group lies 1.328 um west of its column's centre, so the whole group stays inside the pad. In r24 (``3_pdn.odb``, the same as in r21 to r23) the ``VDD`` straps are centred at x = 7.816, 13.096 and 18.376 um plus 40k, and the ``VSS`` straps at x = 27.816, 33.096 and 38.376 um plus 40k (k = 0 to 10), 33 a rail. They run the full height of the core, from y = 0.531 to 113.409 um. The 21 M8 straps of each net are centred from y = 2.54 um (``VSS``) and 5.18 um (``VDD``) at 5.28 um. M7 and the layers below keep the pitch of the earlier grid (M7 at 21.6 um for each net), as the specification's power grid section gives them.
 
 The static IR drop is shared out as 2% at the top, 1% in each partition, and 3% summed per rail. Sign-off feeds the top at its bumps, as ``power.sources`` points along the straps of each bump's net under its pad. ``scripts/bump_sources.py`` writes these points into ``signoff/pinedale_bf_bumps.toml`` from the routed DEF, and it must be run again whenever the grid or the die changes. The results are under Figures.
 
@@ -164,7 +164,7 @@ Clocks
 
 The insertion below runs from each clock pin to every register clock pin of the block, partitions included. It is measured by ``flow/scripts/handoff_clocks.tcl`` on the hand-off netlists, SPEF and SDC, with the top read flat with its four partitions, as part of ``make handoff`` (``build/handoff/pinedale_bf/pinedale_bf_clocks.tsv``). Arrivals carry the SDC's 5% derates. Earliest is the least early arrival, mean the average of each register's midpoint between early and late, latest the greatest late arrival, and skew the spread of late arrivals. In shift the measurement releases the case analysis on ``scan_en``, because OpenSTA stops the clock at a clock gate whose test enable is held at 1, and ``test_mode`` still selects ``scan_clk`` at every root.
 
-The table is that of r23 (``make handoff``). The ``core_clk`` skew at SS is the one project check that misses in r23 (see Known weaknesses). ``scan_clk`` has no skew bound of its own in the plan, and shift timing passes flat at both corners.
+The table is that of r24 (``make handoff``). The ``core_clk`` skew is within the plan's 100 ps at every corner. ``scan_clk`` has no skew bound of its own in the plan, and shift timing passes flat at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -179,24 +179,24 @@ The table is that of r23 (``make handoff``). The ``core_clk`` skew at SS is the 
    * - ``core_clk``
      - SS
      - 15,081
-     - 355.1
-     - 445.8
-     - 507.1
-     - 102.4
+     - 406.3
+     - 466.0
+     - 526.8
+     - 63.4
    * - ``core_clk``
      - TT
      - 15,081
-     - 264.1
-     - 335.0
-     - 380.8
-     - 80.8
+     - 301.2
+     - 350.3
+     - 400.3
+     - 57.9
    * - ``core_clk``
      - FF
      - 15,081
-     - 210.9
-     - 271.7
-     - 311.0
-     - 71.9
+     - 240.0
+     - 284.1
+     - 327.6
+     - 55.3
    * - ``rx_clk{k}``, each
      - SS
      - 817
@@ -221,24 +221,24 @@ The table is that of r23 (``make handoff``). The ``core_clk`` skew at SS is the 
    * - ``scan_clk``
      - SS
      - 18,349
-     - 515.7
-     - 608.9
-     - 684.9
-     - 101.8
+     - 491.0
+     - 581.3
+     - 657.2
+     - 99.0
    * - ``scan_clk``
      - TT
      - 18,349
-     - 397.4
-     - 467.1
-     - 523.1
-     - 74.9
+     - 371.6
+     - 438.2
+     - 503.0
+     - 81.8
    * - ``scan_clk``
      - FF
      - 18,349
-     - 324.3
-     - 384.6
-     - 433.8
-     - 68.7
+     - 302.8
+     - 355.4
+     - 412.7
+     - 69.9
 
 We suggest that the chip balances ``core_clk`` at the block's pin against the mean insertion. The ``beam_*`` budgets below count from a register near that mean (Port budgets), so a chip register that captures the beams sees that latency on the block's side. The ``rx_clk`` trees are short, because the lane inputs are timed against ``rx_clk{k}`` at the block's pin, and the PHY must launch each lane's data against its own clock. ``scan_clk`` is slow, and only the shift paths between the block and the tester depend on its insertion.
 
@@ -309,7 +309,7 @@ Reset
 Scan
 ----
 
-There are ten chains, one a clock domain, each from ``scan_in[n]`` to ``scan_out[n]``. They shift on ``scan_clk`` with ``test_mode`` = 1, which selects ``scan_clk`` at every clock root, and ``scan_en`` = 1, which selects SI at every scan flop and enables every clock gate. Both levels stitch their chains again at the tree stage, leaf by leaf along each clock tree, which keeps most hops inside one clock leaf and saves hold buffers. The lengths below are those of the tree stage of r21 to r23, whose databases are the same (``7_1_cts.log`` of each level).
+There are ten chains, one a clock domain, each from ``scan_in[n]`` to ``scan_out[n]``. They shift on ``scan_clk`` with ``test_mode`` = 1, which selects ``scan_clk`` at every clock root, and ``scan_en`` = 1, which selects SI at every scan flop and enables every clock gate. Both levels stitch their chains again at the tree stage, leaf by leaf along each clock tree, which keeps most hops inside one clock leaf and saves hold buffers. The lengths below are those of the tree stage of r21 to r24 (``7_1_cts.log`` of each level). The top's chains follow the tree's leaves in r24 as before, with the four registers that now have leaves of their own.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +335,7 @@ The longest chain takes 2,851 shifts, 28.5 us at 10 ns. Only shift is timed. Cap
 Keep-outs
 ---------
 
-The LEF abstract blocks M1 to M9 over the block, so the chip must not route across it, and it reaches the pins from outside the south and west edges. In the abstract of r23, as in r14, the blockage is drawn over the occupied area only, from the origin to 447.552 x 113.423 um, which leaves 1.296 um along the east edge and 1.327 um along the north edge open in the abstract. We advise the chip to treat the whole outline as blocked. Inside the block, the SRAMs have halos of 2.16 um and the partitions of 0.54 um.
+The LEF abstract blocks M1 to M9 over the block, so the chip must not route across it, and it reaches the pins from outside the south and west edges. In the abstract of r24, as in r14 and r23, the blockage is drawn over the occupied area only, from the origin to 447.552 x 113.423 um, which leaves 1.296 um along the east edge and 1.327 um along the north edge open in the abstract. We advise the chip to treat the whole outline as blocked. Inside the block, the SRAMs have halos of 2.16 um and the partitions of 0.54 um.
 
 Views
 -----
@@ -368,15 +368,15 @@ Views
 
 ``build/handoff/bf_lane`` holds the same set for the partition, which flat timing of the block needs (its netlist and SPEF). Its LEF and Liberty views are copies of those that the top was built and signed off on. ``make handoff`` also checks that each level's LEF and Liberty views agree on every pin's name and direction, and ``make handoff-bad`` shows each hand-off check failing on a bad input in ``tests/cases``.
 
-The Liberty views of both levels are written one session a corner, the lane's by ``flow/scripts/views.tcl`` and the top's by the procs in ``flow/scripts/timing_model.tcl``, called from ``flow/scripts/handoff_views.tcl``. They read the boundary as flat timing does:
+The Liberty views of both levels are written one session a corner by the procs in ``flow/scripts/timing_model.tcl``, called for the lane from ``flow/scripts/views.tcl`` and for the top from ``flow/scripts/handoff_views.tcl``. They read the boundary as flat timing does:
 
 * The clock-to-output arcs leave out the SDC's 10 fF output load, which ``write_timing_model`` otherwise keeps in every arc.
 * Each clock-to-output arc is followed by an early twin, the same table less the spread between the latest and the earliest arrival at that pin. The level above takes the twin for hold and the first arc for setup. The twin is marked ``sdf_cond : "early"`` only to keep the two apart, because OpenSTA gives two arcs of the same pins, type and condition the first one's tables.
 * The setup and hold checks at the inputs carry the level's own derates, as tables over the slew at the pin from 0 to 400 ps. These are 5% on every cell and net, and at the top 10% on the SRAMs' cells.
-* The clock pins carry fixed slews. The lane's are the top's clock slews as measured on the r14 top. The top's are the slews that its SDC's driving cell, ``BUFx4_ASAP7_75t_R``, gives at each clock port of the routed top (16.4 ps at ``core_clk`` and 27.2 ps at ``rx_clk{k}`` at SS, measured on a routed top before r22).
-* In the top's views, the arcs of a pin against its clocks are listed in order of clock name and then edge. ``write_timing_model`` orders them by where the clock edges lie in memory, so a change elsewhere in the session can rewrite a view that times the same. The lane's views keep the tool's order (see Known weaknesses).
+* The clock pins carry fixed slews. The lane's are the top's clock slews as measured on the r14 top (15 ps at ``core_clk`` at SS, where the H's leaves of r24 give 14.6 to 15.5 ps). The top's are the slews that its SDC's driving cell, ``BUFx4_ASAP7_75t_R``, gives at each clock port of the routed top (16.4 ps at ``core_clk`` and 27.2 ps at ``rx_clk{k}`` at SS, measured on a routed top before r22).
+* The arcs of a pin against its clocks are listed in order of clock name and then edge. ``write_timing_model`` orders them by where the clock edges lie in memory, so a change elsewhere in the session can rewrite a view that times the same.
 
-On the signed-off top of r23, every register-to-register row among the 20 worst partition pins of each mode, hold at SS and FF and setup at SS, read within 1.0 ps of flat timing on these views (``make boundary``), as within 0.7 ps on the top of r14 (r16). The lane's clock slews are still those measured on the r14 top, and flat timing of both levels is the check that covers them.
+On the signed-off top of r24, every register-to-register row among the 20 worst partition pins of each mode, hold at SS and FF and setup at SS, read within 1.6 ps of flat timing on these views (``make boundary``), as within 1.0 ps on the top of r23 and 0.7 ps on the top of r14 (r16). The lane's clock slews are still those measured on the r14 top, and flat timing of both levels is the check that covers them.
 
 The top's views were checked the same way on a routed trial top built before r21 on the earlier lane views, against flat timing of that top on its lane views with sign-off's SPEF and the model's constraints. At SS and FF, with 50 ps at the data inputs, the 20 worst port arcs of each kind (input setup and hold, clock-to-output latest and earliest) read within 0.001 ps of flat timing, with two exceptions. The views write the 800 ps bound on ``rst_n`` as a setup check against each clock, and the clock gating check of ``test_mode`` at the core clock's root mux as a hold check on the falling edge of ``scan_clk``. The hand-off SDC keeps the bound, and ``test_mode`` is held in each mode.
 
@@ -389,16 +389,15 @@ These figures rest on estimates and are less certain than the rest:
 * The kit's extraction rules have one RC corner, so the SPEF of SS, TT and FF are the same file, and the corners differ only in their cells.
 * Power comes from the activity of the ``workload`` bench run, simulated without cell delays, so glitch power is left out.
 * The static IR drop is fed from the bump array of Supplies, centred on the die, which stands in for the block's real place in the chip's bump map. Dynamic drop is not analysed. The chip's own analysis, with its bump map, package and neighbours, must confirm the block's share.
-* The clock tree arcs of the top's Liberty views are not the block's insertion. In r23 their ``rx_clk{k}`` arcs read 128 ps at SS, against 173 to 217 ps in the table above, so the clocks are balanced from that table and not from the views.
+* The clock tree arcs of the top's Liberty views are not the block's insertion. In r24 their ``rx_clk{k}`` arcs read 128 ps at SS, against 173 to 217 ps in the table above, so the clocks are balanced from that table and not from the views.
 
 Known weaknesses
 ----------------
 
-* The flat ``core_clk`` skew over the whole domain reads 102.4 ps at SS in r23, 2.4 ps over the plan's 100 ps (71.9 ps at FF). Three of the top's registers hang directly on a branch buffer of their tree and take their clock 16 to 22 ps early, and the east arm of the top's H is 18 ps slower than the west arm, so lanes 2 and 3 take their clock about 14 ps late (runs/r23_release.rst). Timing itself passes flat in both modes at both corners, and sign-off's own clock checks pass on the lane views.
+* Inside the block, the ``core_clk`` trunk and H reach the partitions' pins at 241 to 252 ps at SS in r24, over the plan's budget of 250 ps for that part by up to 2.3 ps, since the H has a relay stage that keeps its halves alike. The partitions' own share is at most 271 ps against 300, and the whole insertion, 526.8 ps, is within its 590 ps limit. The H's east arm still runs over M6 above its row, through the crowded band over lanes 2 and 3, so those lanes take their clock about 10 ps after lanes 0 and 1.
 * Every invalid sync header on a locked lane realigns all four lanes, even one on an idle block, which carries no sample. ``beam_valid`` falls at once and is back within five epochs (6,400 core cycles) plus the latency from the lane pins to the output, as the specification's block lock section derives. The bench saw 2,638 to 3,908 core cycles from the header to the rise of ``beam_valid`` over 24 hits (doc/verification.rst, commit 238360c). No output is valid and wrong because of an invalid header, but the output lost grows with the link's bit error rate.
 * A bit error in a block's payload is not detected, because 64b/66b carries no check. The descrambler turns it into three wrong bits, 39 and 58 bits apart. It can give wrong samples with ``beam_valid`` high, a configuration word that the packet's CRC then rejects, or a wrong AM epoch, which matters only while the lanes hunt. No run injects payload errors.
 * 15 cycles of ``rx_valid`` low in the last sixth of an epoch, followed by an invalid header, delay the release by one AM against the header alone (scratch runs of ``lock_loss``). The cause was not traced, and the outage stays within the five epochs above. One surviving mutant of the top's draw acts only in such a case (in ``u_lane3`` the block lock's count of invalid headers also counts cycles with ``rx_valid`` low), and no run separated it from the RTL. For the other survivors, ``doc/verification.rst`` gives why the block's outputs cannot show them.
-* ``flow/scripts/views.tcl`` and ``flow/scripts/timing_model.tcl`` repeat the steps of the timing model. Moving the lane's views onto the shared procs gives the same values, but reorders four arcs of one pin in the FF and TT views, because ``write_timing_model`` lists them in memory order. A reordered lane view rebuilds the top from its floorplan, so the lane stays on its own script until the top is next rebuilt for another reason.
 * The top's Liberty views take fixed slews at the clock ports, those of the SDC's driving cell. A chip clock driver with another slew shifts the arcs of that clock by the difference's share of the first stage's delay, which the views do not show.
 * The bench does not run scan mode. ``make check-scan`` shifts every chain of both netlists instead, and capture with ``test_mode`` = 1 and ``scan_en`` = 0 is not timed.
 * The bench does not reach the 64-cycle hunt timeout of the lane alignment.
@@ -409,7 +408,7 @@ Known weaknesses
 Figures
 -------
 
-Every figure comes from r23, from the sign-off reports of both levels and from ``make checks``. The lane's figures are the same in r21 and r22, since its databases are.
+Every figure comes from r24, from the sign-off reports of both levels and from ``make checks``. The lane's figures are the same in r21 to r23, since its databases are.
 
 .. list-table::
    :header-rows: 1
@@ -425,27 +424,27 @@ Every figure comes from r23, from the sign-off reports of both levels and from `
    * - hold slack, partition, at FF in func and shift
      - +18.6 ps, +14.2 ps
    * - setup slack, block, func at SS (on the lane views)
-     - +61.1 ps
+     - +59.0 ps
    * - hold slack, block, at FF in func and shift (on the lane views)
-     - +25.3 ps, +18.8 ps
+     - +20.8 ps, +20.0 ps
    * - flat timing of both levels, worst setup at SS and hold at FF, func and shift (``make check-flat``)
-     - +61.1 ps, +18.6 ps; +569.3 ps, +19.4 ps
+     - +59.0 ps, +18.6 ps; +551.2 ps, +20.2 ps
    * - flat ``core_clk`` insertion and skew over the whole domain, SS and FF (``make check-flat``)
-     - 507.1 ps and 102.4 ps (missed), 311.0 ps and 71.9 ps
+     - 526.8 ps and 63.4 ps, 327.6 ps and 55.3 ps
    * - static IR drop, partition, ``VDD`` and ``VSS``
      - 0.20% (1.43 mV), 0.26% (1.79 mV)
    * - static IR drop, top, fed at the bumps, ``VDD`` and ``VSS``
-     - 1.31% (9.15 mV), 1.15% (8.08 mV)
+     - 1.33% (9.29 mV), 1.23% (8.60 mV)
    * - static IR drop, summed (top and partition, worst rail of each, ``make check-targets``)
-     - 1.56%
+     - 1.58%
    * - DRC, partition: windows checked, unjudged markers of the stock-block rules
      - 36 of 70, 11,160
    * - DRC, top: windows checked, unjudged markers of the stock-block rules
-     - 108 of 540, 71,682
+     - 108 of 540, 71,577
    * - placed cells, partition, against 23,000 planned
      - 21,068
    * - placed cells, top's own, against 17,000 planned
-     - 26,573 (110,845 in all with four partitions)
+     - 27,054 (111,326 in all with four partitions)
    * - mutants caught, partition's draw, all and control
      - 100%, 100%
    * - mutants caught, top's draw, all and control
@@ -453,4 +452,4 @@ Every figure comes from r23, from the sign-off reports of both levels and from `
    * - power of one partition on the workload activity
      - 7.56 mW
    * - power of the block on the workload activity
-     - 58.1 mW, of which 46.3 mW in the partitions and SRAMs
+     - 58.2 mW, of which 46.3 mW in the partitions and SRAMs

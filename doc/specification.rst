@@ -371,17 +371,17 @@ Static IR drop is shared as 1% in each partition and 2% at the top, against 3% p
 Size plan
 ---------
 
-The plan gave each partition 23,000 placed cells and the top's own logic 17,000, 109,000 in all. The routed design of r23 holds 21,068 in a partition and 26,573 at the top, 110,845 in all. Cells are counted as sign-off counts them: every standard cell of the routed database, fill, well taps and decap left out (there is no decap). The partitions and the SRAMs are macros and are not cells of the top. The tables below correct the plan with the cells by kind.
+The plan gave each partition 23,000 placed cells and the top's own logic 17,000, 109,000 in all. The routed design of r24 holds 21,068 in a partition and 27,054 at the top, 111,326 in all. Cells are counted as sign-off counts them: every standard cell of the routed database, fill, well taps and decap left out (there is no decap). The partitions and the SRAMs are macros and are not cells of the top. The tables below correct the plan with the cells by kind.
 
 * Each cell is of exactly one kind. Synthesis keeps every module, so a cell of the netlist carries its instance path, and its module comes from the RTL. Flops, clock gates and clock muxes are counted apart from the logic of their modules.
-* A cell added by the flow is dated by the first stage database that holds it, and its name gives the step. Hold buffers are func or shift by their stage. In r23 each stage's count of hold buffers equals the count in its log.
-* Timing-driven global placement leaves buffers of its own (425 in the lane and 1,217 at the top in r23). Setup repair found no violation at any stage and added no cell.
+* A cell added by the flow is dated by the first stage database that holds it, and its name gives the step. Hold buffers are func or shift by their stage. In r24 each stage's count of hold buffers equals the count in its log.
+* Timing-driven global placement leaves buffers of its own (425 in the lane and 1,217 at the top in r24). Setup repair found no violation at any stage and added no cell.
 
-In r23 the partition is 8% under its plan, and its scan flops take 43% of its cell area. The top is 9,573 cells over its plan: 4,569 hold buffers (1,104 in func and 3,465 in shift, of which the shift stage of the tree inserted 3,386), 1,722 port and repair buffers, 467 clock cells, and 2,815 cells of RTL logic and flops beyond the planned 17,000. Stitching the chains along the clock trees took the hold buffers from 6,401 at the top and 2,621 in a partition (r11, r14) to 4,569 and 1,111.
+In r24 the partition is 8% under its plan, and its scan flops take 43% of its cell area. The top is 10,054 cells over its plan: 5,039 hold buffers (1,449 in func and 3,590 in shift, of which the shift stage of the tree inserted 3,578), 1,723 port and repair buffers, 477 clock cells, and 2,815 cells of RTL logic and flops beyond the planned 17,000. Stitching the chains along the clock trees took the hold buffers from 6,401 at the top and 2,621 in a partition (r11, r14) to 4,569 and 1,111 (r23). In r24 the top's registers take their clock about 37 ps later than in r23, and about 15 ps later against the partitions' registers, which brings the two into step (runs/r24_signoff.rst). The top holds 470 more hold buffers than in r23, 345 of them in func.
 
 .. cell-table start, written by scripts/cell_kinds.py
 
-Placed cells in the lane and the top of runs/r23, as ``make cell-table`` counts them from each level's routed database (``final.odb``, sha256 3408b6d0f299 and 0ab60521f69e). Area is the cells' footprint in um2.
+Placed cells in the lane and the top of runs/r24, as ``make cell-table`` counts them from each level's routed database (``final.odb``, sha256 3408b6d0f299 and 1d4bc1a3813a). Area is the cells' footprint in um2.
 
 .. list-table::
    :header-rows: 1
@@ -400,20 +400,20 @@ Placed cells in the lane and the top of runs/r23, as ``make cell-table`` counts 
      - 18,346
    * - clock cells
      - 677
-     - 467
-     - 3,175
+     - 477
+     - 3,185
    * - port and repair buffers
      - 762
-     - 1,722
-     - 4,770
+     - 1,723
+     - 4,771
    * - hold buffers
      - 1,111
-     - 4,569
-     - 9,013
+     - 5,039
+     - 9,483
    * - **placed cells**
      - **21,068**
-     - **26,573**
-     - **110,845**
+     - **27,054**
+     - **111,326**
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +512,7 @@ Placed cells in the lane and the top of runs/r23, as ``make cell-table`` counts 
      - pinedale_bf
      - 1
      - 928
-     - 46.9
+     - 46.8
    * - ``bf_station_delay``
      - pinedale_bf
      - 2
@@ -565,8 +565,8 @@ Placed cells in the lane and the top of runs/r23, as ``make cell-table`` counts 
    * - clock tree buffers
      - 411
      - 95.9
-     - 288
-     - 67.2
+     - 292
+     - 68.1
    * - clock tree dummy loads
      - 231
      - 16.4
@@ -580,18 +580,18 @@ Placed cells in the lane and the top of runs/r23, as ``make cell-table`` counts 
    * - clock H buffers
      - 0
      - 0.0
-     - 14
-     - 3.3
+     - 18
+     - 4.2
    * - delay chain, func (clock_delay)
      - 0
      - 0.0
-     - 3
-     - 0.3
+     - 4
+     - 0.4
    * - delay chain, shift (scan_delay)
      - 0
      - 0.0
-     - 3
-     - 0.3
+     - 4
+     - 0.4
    * - SRAM clock buffers
      - 0
      - 0.0
@@ -615,8 +615,8 @@ Placed cells in the lane and the top of runs/r23, as ``make cell-table`` counts 
    * - electrical repair buffers
      - 87
      - 35.8
-     - 153
-     - 44.1
+     - 154
+     - 44.2
    * - setup repair buffers
      - 0
      - 0.0
@@ -625,23 +625,23 @@ Placed cells in the lane and the top of runs/r23, as ``make cell-table`` counts 
    * - hold buffers, func
      - 55
      - 4.0
-     - 1,104
-     - 80.5
+     - 1,449
+     - 105.6
    * - hold buffers, shift
      - 1,056
      - 77.0
-     - 3,465
-     - 252.6
+     - 3,590
+     - 261.7
    * - **placed cells**
      - **21,068**
      - **3,094.0**
-     - **26,573**
-     - **3,565.6**
+     - **27,054**
+     - **3,602.1**
    * - not counted: fill
      - 87,419
      - 2,446.7
-     - 682,883
-     - 19,785.2
+     - 681,618
+     - 19,748.7
    * - not counted: well taps
      - 790
      - 23.0

@@ -16,16 +16,16 @@ bf_lane,timed_endpoints,15026
 bf_lane,wire_length_um,81887.9
 pinedale_bf,bench_input_samples_per_kcycle,12800
 pinedale_bf,bench_release_latency_cycles,20
-pinedale_bf,cell_area_um2,3565.64
+pinedale_bf,cell_area_um2,3602.11
 pinedale_bf,core_area_um2,50364.5
 pinedale_bf,die_area_um2,51505.3
 pinedale_bf,excepted_endpoints,20
 pinedale_bf,exceptions,12
-pinedale_bf,hold_slack_ns,0.018772
+pinedale_bf,hold_slack_ns,0.019967
 pinedale_bf,max_delays_ns,0.8
 pinedale_bf,period_ns,1
-pinedale_bf,power_mw,58.0644
-pinedale_bf,setup_slack_ns,0.061133
+pinedale_bf,power_mw,58.1736
+pinedale_bf,setup_slack_ns,0.059009
 pinedale_bf,synth_cells,21254
 pinedale_bf,timed_endpoints,16080
-pinedale_bf,wire_length_um,214891
+pinedale_bf,wire_length_um,215553

@@ -179,7 +179,7 @@ def classify(name, master, stage, hierarchy, level):
                         (r"(clkbuf|delaybuf)_\S+", "clock tree buffers"),
                         (r"clkload\d+", "clock tree dummy loads"),
                         (r"(clock|scan)_trunk", "clock trunk buffers"),
-                        (r"(clock|scan)_h_(centre|arm\d|lane\d)", "clock H buffers"),
+                        (r"(clock|scan)_h_(centre|relay\d|arm\d|lane\d)", "clock H buffers"),
                         (r"clock_delay\d+", "delay chain, func (clock_delay)"),
                         (r"scan_delay\d+", "delay chain, shift (scan_delay)"),
                         (r"clock_sram\d+", "SRAM clock buffers")):

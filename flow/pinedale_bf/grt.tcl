@@ -14,13 +14,15 @@ global_route -congestion_iterations 50 -congestion_report_file $build/8_grt_cong
 
 # TRUNKS UNDER THE CLOCK LAYERS
 # The trunk and H nets of the clock tree stage, whose pins bring one guide a layer each on their way
-# up. Anything more is a run on that layer. The builder's leaf nets (clknet_*) reach their pins
-# through neighbouring cells and are left out.
+# up. Anything more is a run on that layer. The builder's leaf nets (clknet_*) and the leaves of the
+# registers taken off branch nets (clkbuf_branch_leaf*) reach their pins through neighbouring cells
+# and are left out.
 set block [ord::get_db_block]
 set clock_bottom [[[ord::get_db_tech] findLayer [lindex [split $clock_layers -] 0]] getRoutingLevel]
 set low_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [string match clknet_* [$net getName]]} continue
+  if {[$net getSigType] ne "CLOCK" || [string match clknet_* [$net getName]] ||
+      [string match clkbuf_branch_leaf* [$net getName]]} continue
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   set counts [dict create]
   foreach guide [$net getGuides] {

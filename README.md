@@ -8,60 +8,61 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Both levels give SIGNOFF PASS in one `make -j 2 signoff SIGNOFF_RECORD=--record` run, and `signoff run --release` passes at both levels on it. The run of record is r23 on commit 220d152 ([runs/r23_release.rst](runs/r23_release.rst)). It continued the clean-checkout run r22 of commit e0b7ad5 ([runs/r22_signoff.rst](runs/r22_signoff.rst)) in the same build folder, where only the top's stages from global route on had new inputs. r22 and the earlier clean run r21 gave byte-identical databases wherever their inputs were the same, so the stages that r23 kept are those that a clean checkout of 220d152 makes. One own check still misses: the flat `core_clk` skew over the whole domain reads 102.4 ps at SS against 100 ps (71.9 ps at FF), so the design is not signed off as a whole. Release 1.0 is made on r23 with that row open. The RTL is frozen at `BEAMS` = 2, with one change after the freeze, the response to an invalid sync header while a lane is locked (doc/specification.rst, "RTL freeze").
+Both levels give SIGNOFF PASS in one `make -j 2 signoff SIGNOFF_RECORD=--record` run from a clean checkout, and every own check passes on it, so the design is signed off as a whole. The run of record is r24 on commit b5e47d9 ([runs/r24_signoff.rst](runs/r24_signoff.rst)): a fresh clone on an empty build folder, 1 h 57 min without a stop, exit status 0. `signoff run --release` passes at both levels on its build. Later commits change documents and run records, the kind names of `scripts/cell_kinds.py` (which counts the new relay buffers with the H), and the listing filter of `flow/pinedale_bf/grt.tcl`, whose stage, run again on r24's input, gave a byte-identical database. Release 1.1 is made on r24. The RTL is frozen at `BEAMS` = 2, with one change after the freeze, the response to an invalid sync header while a lane is locked (doc/specification.rst, "RTL freeze").
 
 | Item | State |
 |---|---|
-| Specification, interface, review table | written; findings T1 to T13 from the implementation are in the review table |
+| Specification, interface, review table | written; findings T1 to T14 from the implementation are in the review table |
 | RTL, both levels, `BEAMS` = 2 | frozen, with the invalid header change; CI runs coverage |
 | Reference model and bench (12 runs), extra benches of the lane | pass at both levels; lines 100%, branches 99.7% (top) and 98.3% (lane); mutants 27/30 and 16/20 (top), 30/30 and 20/20 with the extra benches, 28/30 and 17/20 by its own bench (lane) |
-| Lane rate and skew deliverable | passes on RTL: lanes at -100, 0, +50 and +100 ppm, up to 12 blocks of skew, 41,216 outputs a run bit-exact, 0 slips (`make bench-lane-rate`, runs/r15); sign-off's gate simulation of r23 passes the ppm runs, with their injected header errors, on the synthesized and the routed netlists (114,919 core cycles and 64,256 or 68,544 outputs bit-exact a run, four seeds each), and the per-lane monitor with its slip count does not run there |
-| Gray bus report on the placed partitions | every bus of the four placed partitions passes at SS and FF on r23 (`make gray-report`, table in runs/r23_release.rst) |
-| `bf_lane` to GDS, views for the top | SIGNOFF PASS and release PASS (r23); fixed outline of 93.744 x 62.910 um, chains along the clock trees, views with early arcs for hold |
-| `pinedale_bf` to GDS, whole sign-off | SIGNOFF PASS and release PASS (r23); bump-fed power grid, clock leaves within 30 um, chains along the tree, a full global route after repair and a full detailed route in each ECO |
-| Own checks: scan shift, four-state reset, Gray buses, targets, flat timing | each seen failing on its bad input; on r23 all pass except the flat `core_clk` skew at SS (102.4 ps against 100) |
-| Hand-off views (`make handoff`) | `make -j 3 handoff` builds every view of both levels from r23 (37 minutes, the top's three Liberty views 30 minutes of it); the top's Liberty is now written as the lane's views are, with early arcs for hold and derated input checks over slew; pin order tables in `doc/` from r23 |
-| Release 1.0 | tag `v1.0` on commit 220d152, run r23: `signoff run --release` gives SIGNOFF PASS at both levels; the flat `core_clk` skew at SS stays open |
+| Lane rate and skew deliverable | passes on RTL: lanes at -100, 0, +50 and +100 ppm, up to 12 blocks of skew, 41,216 outputs a run bit-exact, 0 slips (`make bench-lane-rate`, runs/r15); sign-off's gate simulation of r24 passes the ppm runs, with their injected header errors, on the synthesized and the routed netlists (114,919 core cycles and 64,256 or 68,544 outputs bit-exact a run, four seeds each), and the per-lane monitor with its slip count does not run there |
+| Gray bus report on the placed partitions | every bus of the four placed partitions passes at SS and FF on r24 (`make gray-report`, runs/r24_signoff.rst) |
+| `bf_lane` to GDS, views for the top | SIGNOFF PASS and release PASS (r24); fixed outline of 93.744 x 62.910 um, chains along the clock trees, views with early arcs for hold, written through the same procs as the top's |
+| `pinedale_bf` to GDS, whole sign-off | SIGNOFF PASS and release PASS (r24); bump-fed power grid, clock leaves within 30 um, every register on a leaf, relays in the H, chains along the tree, a full global route after repair and a full detailed route in each ECO |
+| Own checks: scan shift, four-state reset, Gray buses, targets, flat timing | each seen failing on its bad input; all pass on r24, the flat `core_clk` skew at 63.4 ps at SS against 100 |
+| Hand-off views (`make handoff`) | `make -j 3 handoff` builds every view of both levels from r24 (37 minutes, the top's three Liberty views most of it), with the lane's and the top's Liberty written by the same procs; pin order tables in `doc/` from r24, the same as from r23 |
+| Release 1.1 | run r24: `signoff run --release` gives SIGNOFF PASS at both levels; tag `v1.1` on the commit that first records r24 in this README (release 1.0, tag `v1.0` on 220d152, run r23, had the flat skew open) |
 
-Open items, besides the flat `core_clk` skew:
+Open items:
 
-- The lane's views are still written by `flow/scripts/views.tcl`, which repeats the steps of `flow/scripts/timing_model.tcl` that write the top's views. Moving the lane onto the shared procs reorders four arcs in its FF and TT views and would rebuild the signed-off top, so it waits for the next top rebuild.
 - The per-lane monitor with its fills and slip count runs on RTL only (r15).
 - Mutants of the top's draw survive its bench, 3 of 30 and 4 of 20 (doc/verification.rst gives the reasons).
-- The top's cell count is 9,573 over its plan of 17,000, mostly hold buffers for shift (doc/specification.rst, "Size plan"); the block holds 110,845 placed cells against about 109,000.
+- The top's cell count is 10,054 over its plan of 17,000, mostly hold buffers for shift (doc/specification.rst, "Size plan"); the block holds 111,326 placed cells against about 109,000.
+- The relays put the partitions' clock pins at 241 to 252 ps at SS, against the plan's budget of 250 ps for the trunk and H (the whole insertion, 526.8 ps, is within its 590 ps limit). The H's east arm still runs over M6 above its row through the crowded band over lanes 2 and 3, so those lanes take their clock about 10 ps after lanes 0 and 1.
+- The lane's views take the clock slews measured on the r14 top (15 ps at `core_clk` at SS, where the r24 top gives 14.6 to 15.5 ps of rise at the H's leaves; FF and TT were not measured again). The top's views take port slews measured on a top before r22.
 
 ## Targets and results
 
-Every figure comes from r23 (commit 220d152), from its sign-off reports (`runs/signoff.csv`) and its `make checks`, unless another run is named. Slacks are at SS 0.63 V 100 C with 5% OCV and extracted parasitics, hold also at FF, in both modes. The SRAMs have typical views only, so the paths and power that touch them are estimates.
+Every figure comes from r24 (commit b5e47d9), from its sign-off reports (`runs/signoff.csv`) and its `make checks`, unless another run is named. Slacks are at SS 0.63 V 100 C with 5% OCV and extracted parasitics, hold also at FF, in both modes. The SRAMs have typical views only, so the paths and power that touch them are estimates.
 
 | Target | Limit | `bf_lane` | `pinedale_bf` |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS |
-| Setup slack, func | 0 or more | +134.0 ps | +61.1 ps |
-| Setup slack, shift | 0 or more | +394.5 ps | +671.7 ps |
-| Hold slack, func, FF | 0 or more | +18.6 ps | +25.3 ps |
-| Hold slack, shift, FF | 0 or more | +14.2 ps | +18.8 ps |
-| Flat timing, both levels (setup, hold) | 0 or more | | func SS +61.1, +45.6 ps; func FF +354.3, +18.6 ps; shift SS +569.3, +58.6 ps; shift FF +657.2, +19.4 ps |
-| Lane views against flat timing | within 5 ps | | within 1.0 ps on every register-to-register row of the 20 worst partition pins, each mode at SS and FF (`make boundary`, r23); the 27 rows that start or end at a top port count their budget from each read's own mean |
+| Setup slack, func | 0 or more | +134.0 ps | +59.0 ps |
+| Setup slack, shift | 0 or more | +394.5 ps | +678.6 ps |
+| Hold slack, func, FF | 0 or more | +18.6 ps | +20.8 ps |
+| Hold slack, shift, FF | 0 or more | +14.2 ps | +20.0 ps |
+| Flat timing, both levels (setup, hold) | 0 or more | | func SS +59.0, +45.6 ps; func FF +351.7, +18.6 ps; shift SS +551.2, +66.8 ps; shift FF +639.6, +20.2 ps |
+| Lane views against flat timing | within 5 ps | | within 1.6 ps on every register-to-register row of the 20 worst partition pins, each mode at SS and FF (`make boundary`, r24); the 27 rows that start or end at a top port count their budget from each read's own mean |
 | Throughput | at least 12,780 input samples per 1,000 cycles | 12,800 (bench) | 12,800 (bench) |
 | Release latency | at most 24 cycles | 20 (bench) | 20 (bench) |
 | Lane rate and skew run | bit-exact over 40,000 cycles, no slip | | 41,216 outputs a run bit-exact, 0 slips (r15, RTL) |
 | rx_clk insertion, skew | 350 ps, 80 ps | | 217.4 ps, 16.2 ps flat at SS |
-| core_clk insertion, skew (whole domain, flat) | 590 ps, 100 ps | | 507.1 ps, **102.4 ps** flat at SS (missed); 311.0 ps, 71.9 ps at FF |
-| Gray pointers, first stage skew and delay | 150 ps, 800 ps | | 23.1 ps, 646.5 ps at SS in the placed partitions |
+| core_clk insertion, skew (whole domain, flat) | 590 ps, 100 ps | | 526.8 ps, 63.4 ps flat at SS; 327.6 ps, 55.3 ps at FF |
+| Gray pointers, first stage skew and delay | 150 ps, 800 ps | | 23.1 ps, 663.1 ps at SS in the placed partitions |
 | Partition outline | at most 5,900 um2 | 5,897.4 um2 (93.744 x 62.910 um) | |
 | Partition utilization | 58% | 56.0% after routing, on the fixed outline | |
 | Channels between partitions | at most 12 um | | 10.37 um |
 | SLVT cells | at most 32% | 0% | 0% |
-| Static IR drop | 1% lane, 2% top, 3% summed | 0.26% | 1.31% fed from the 40 um bumps; summed with the lane: 1.56% |
+| Static IR drop | 1% lane, 2% top, 3% summed | 0.26% | 1.33% fed from the 40 um bumps; summed with the lane: 1.58% |
 | DRC, LVS | no error | 0 DRC, LVS pass | 0 DRC, LVS pass |
-| Placed cells | 23,000 lane, 17,000 top, 109,000 in all | 21,068 | 26,573 own, 110,845 in all with four lanes |
+| Placed cells | 23,000 lane, 17,000 top, 109,000 in all | 21,068 | 27,054 own, 111,326 in all with four lanes |
 
-The flat skew misses on two causes, read in r23 at SS. Three of the top's registers hang directly on a branch buffer of their tree rather than on a leaf (`g_beam[0].u_beam/u_tree_y/total[1]` on `clkbuf_5_30_0_clk`), and take their clock at 404.6 to 410.2 ps, about 16 ps ahead of the top's next earliest register (426.1 ps). Lanes 2 and 3 still take their clock about 14 ps after lanes 0 and 1 (latest 507.1 against 493.1 ps). The first attempt, r22, read 132.8 ps, with the east arm of the H under the clock layers (review T13); the full global route after repair in r23 brought it to 102.4 ps.
+The flat `core_clk` skew took three attempts. r22 read 132.8 ps, with the east arm of the H routed under the clock layers (review T13). r23 routed the top again in full after its repair and read 102.4 ps: four of the top's registers hung on branch nets of their tree and took their clock a buffer early, and the H's east arm was 18 ps slower than its west arm. r24 gives those registers leaves of their own and puts a relay halfway along each half of the H's centre run (review T14), and reads 63.4 ps, now the spread of the top's own register tree (463.4 to 526.8 ps).
 
 ## Flow
 
-Each level runs through its own OpenROAD stages in `flow/scripts`: floorplan, power grid, scan flop swap, global placement, chain stitching by location, detailed placement, clock trees with the chains stitched again along each tree, repair, global and detailed route, an ECO stage on the routed database with its extracted parasitics (func, then shift), fill, extraction and GDS. The top routes globally again in full after its repair at global route, and its ECO routes every signal net again on its guides after each repair. The lane then writes one timing view per corner for the top. At the top, `flow/pinedale_bf/clock_tree.tcl` builds the `core_clk` and `scan_clk` trunks and H trees to the partitions, and `flow/pinedale_bf/balance.tcl` sizes the delay chain ahead of the top's register tree in each mode. A database is saved after every stage, and a stage is redone when the content of its sources changes (hashes under `build/flow/stamps`), not their dates.
+Each level runs through its own OpenROAD stages in `flow/scripts`: floorplan, power grid, scan flop swap, global placement, chain stitching by location, detailed placement, clock trees with the chains stitched again along each tree, repair, global and detailed route, an ECO stage on the routed database with its extracted parasitics (func, then shift), fill, extraction and GDS. The top routes globally again in full after its repair at global route, and its ECO routes every signal net again on its guides after each repair. The lane then writes one timing view per corner for the top. At the top, `flow/pinedale_bf/clock_tree.tcl` builds the `core_clk` and `scan_clk` trunks and H trees to the partitions, with a relay halfway along each half of each H's centre run, and gives every register that the tree builder hung on a branch net a leaf of its own, and `flow/pinedale_bf/balance.tcl` sizes the delay chain ahead of the top's register tree in each mode. A database is saved after every stage, and a stage is redone when the content of its sources changes (hashes under `build/flow/stamps`), not their dates.
 
 ## Running it
 
