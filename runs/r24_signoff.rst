@@ -63,7 +63,7 @@ The H's buffers at SS on the routed top, late arrivals with the SDC's derates an
 
 The relays brought the two halves of the centre run within 2.5 ps of each other, where they were 12 ps apart at the arms' inputs. The east arm still reaches its leaves more slowly: its net climbs to M6 at y = 77 to 83 um, above the H's row, because the band above lanes 2 and 3 is the crowded one (1,373 nets have M4 guides in a box of 120 x 10 um over the H's east arm, 386 in the same box over the west arm), so lanes 2 and 3 still take their clock about 10 ps after lanes 0 and 1. The relays add a stage, and the partitions' pins now take their clock at 241 to 252 ps, against the plan's budget of 250 ps for the trunk and H and 220 to 236 ps in r23. The partitions' own share is at most 271 ps (budget 300), and the whole insertion is 526.8 ps (limit 590).
 
-Global route now lists one trunk net under M4, a jog of ``scan_trunk_net`` on M2 near its port::
+Global route now lists one trunk net under M4, ``scan_trunk_net``, with six guides on M2 for its three pins (in r23 it was ``scan_h_centre_net``, with five on M3)::
 
    GRT: clock net scan_trunk_net has 6 guides on routing level 2 for 3 pins
    GRT: 1 clock trunk nets run under M4
@@ -73,9 +73,9 @@ The run's own listing also named the three new leaf nets, which reach their regi
 Balance, repair and ECO
 -----------------------
 
-The relays made the partitions about 11 ps later at the balance stage's estimate, so the func chain ahead of the top's register tree took four buffers instead of three (gap 115.1 ps, r23 104.0 ps), and the shift chain four (gap 146.4 ps). The top's registers now take their clock about 15 ps later against the partitions' than in r23, and that costs hold buffers: the tree stage inserted 1,376 in func (r23 1,053) and 3,578 in shift (3,386).
+The relays made the partitions about 11 ps later at the balance stage's estimate, so the func chain ahead of the top's register tree took four buffers instead of three (gap 115.1 ps, r23 104.0 ps), and the shift chain four instead of three (gap 146.4 ps, r23 136.2 ps). The top's registers now take their clock about 15 ps later against the partitions' than in r23, and that costs hold buffers: the tree stage inserted 1,376 in func (r23 1,053) and 3,578 in shift (3,386).
 
-Global route read -6.2 ps of setup and +18.6 ps of hold after its repair, and detailed routing +50.0 and +8.2 ps. The func ECO inserted 73 hold buffers and 17 slew buffers and resized 4 cells, and the shift ECO 12 hold buffers and resized 2. Each ended with every signal net routed again on its guides and no violation.
+The repair at global route left +31.7 ps of setup and +12.3 ps of hold, and the full global route after it read -6.2 and +18.6 ps. Detailed routing gave +50.0 and +8.2 ps. The func ECO inserted 73 hold buffers and 17 slew buffers and resized 4 cells, and the shift ECO 12 hold buffers and resized 2. Each ended with every signal net routed again on its guides and no violation.
 
 Sign-off
 --------
