@@ -373,7 +373,7 @@ The Liberty views of both levels are written one session a corner by the procs i
 * The clock-to-output arcs leave out the SDC's 10 fF output load, which ``write_timing_model`` otherwise keeps in every arc.
 * Each clock-to-output arc is followed by an early twin, the same table less the spread between the latest and the earliest arrival at that pin. The level above takes the twin for hold and the first arc for setup. The twin is marked ``sdf_cond : "early"`` only to keep the two apart, because OpenSTA gives two arcs of the same pins, type and condition the first one's tables.
 * The setup and hold checks at the inputs carry the level's own derates, as tables over the slew at the pin from 0 to 400 ps. These are 5% on every cell and net, and at the top 10% on the SRAMs' cells.
-* The clock pins carry fixed slews. The lane's are the top's clock slews as measured on the r14 top (15 ps at ``core_clk`` at SS, where the H's leaves of r24 give 14.6 to 15.5 ps). The top's are the slews that its SDC's driving cell, ``BUFx4_ASAP7_75t_R``, gives at each clock port of the routed top (16.4 ps at ``core_clk`` and 27.2 ps at ``rx_clk{k}`` at SS, measured on a routed top before r22).
+* The clock pins carry fixed slews. The lane's are the top's clock slews as measured on the r14 top. On the r24 top the partitions' clock pins see up to 1.7 ps more at SS (``core_clk`` 16.7 against 15 ps, the larger of rise and fall) and up to 1.4 ps more at FF and TT. The top's are the slews that its SDC's driving cell, ``BUFx4_ASAP7_75t_R``, gives at each clock port of the routed top (16.4 ps at ``core_clk`` and 27.2 ps at ``rx_clk{k}`` at SS, measured on a routed top before r22). r24 gives the same at ``core_clk`` and ``scan_clk`` and up to 1.3 ps more at ``rx_clk{k}`` (28.5 ps at SS).
 * The arcs of a pin against its clocks are listed in order of clock name and then edge. ``write_timing_model`` orders them by where the clock edges lie in memory, so a change elsewhere in the session can rewrite a view that times the same.
 
 On the signed-off top of r24, every register-to-register row among the 20 worst partition pins of each mode, hold at SS and FF and setup at SS, read within 1.6 ps of flat timing on these views (``make boundary``), as within 1.0 ps on the top of r23 and 0.7 ps on the top of r14 (r16). The lane's clock slews are still those measured on the r14 top, and flat timing of both levels is the check that covers them.
