@@ -29,7 +29,7 @@ Open items:
 - Mutants of the top's draw survive its bench, 3 of 30 and 4 of 20 (doc/verification.rst gives the reasons).
 - The top's cell count is 10,054 over its plan of 17,000, mostly hold buffers for shift (doc/specification.rst, "Size plan"); the block holds 111,326 placed cells against about 109,000.
 - The relays put the partitions' clock pins at 241 to 252 ps at SS, against the plan's budget of 250 ps for the trunk and H (the whole insertion, 526.8 ps, is within its 590 ps limit). The H's east arm still runs over M6 above its row through the crowded band over lanes 2 and 3, so those lanes take their clock about 10 ps after lanes 0 and 1.
-- The balance stage (`flow/pinedale_bf/balance.tcl`) sizes the delay chain ahead of the top's register tree on placement estimates, in steps of one buffer (32 ps at SS). In r24 the chain of four puts the top's registers in step with the partitions', but a change that moves the estimate across half a step shifts the top's whole range by about 32 ps against the partitions'.
+- The balance stage (`flow/pinedale_bf/balance.tcl`) sizes the delay chain ahead of the top's register tree on placement estimates, in steps of one buffer (32 ps at SS). In r24 the chain of four puts the top's registers in step with the partitions', but a change that moves the estimate across half a step shifts the top's whole range by about 32 ps against the partitions'. With r24's arrivals that would give a flat skew of about 81 ps (one buffer more) or 93 ps (one fewer), an estimate that no run has checked.
 - The lane's views take the clock slews measured on the r14 top. On the r24 top the partitions' clock pins see up to 1.7 ps more (the larger of rise and fall at SS: `core_clk` 16.7 against 15, `rx_clk` 28.5 against 27, `scan_clk` 13.7 against 13 ps; at FF and TT up to 1.4 ps more), which moves the views' arcs by a fraction of that. The top's views take port slews measured before r22, which r24 gives again at `core_clk` and `scan_clk` and up to 1.3 ps higher at `rx_clk{k}` (28.5 against 27.2 ps at SS). Changing the lane's values rebuilds the top, so they wait for its next rebuild.
 
 ## Targets and results
