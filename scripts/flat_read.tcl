@@ -1,4 +1,5 @@
 namespace eval flat_read {}
+source $::env(PROJECT_DIR)/flow/scripts/liberty.tcl
 
 # FILES
 # Every proc takes the calling script's own failure command (fail), called with the message. It
@@ -19,7 +20,7 @@ proc flat_read::libraries {platform corner flavors fail} {
       if {![llength $files]} {
         {*}$fail "no $group ${flavor}VT library at $corner"
       }
-      read_liberty [lindex $files 0]
+      read_liberty [mended_liberty [lindex $files 0]]
     }
   }
   read_liberty [need $fail $platform/lib/NLDM/fakeram_256x64.lib]

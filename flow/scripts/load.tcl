@@ -10,6 +10,7 @@ suppress_message STA 1212
 suppress_message STA 1111
 
 source $project/flow/$level/settings.tcl
+source $project/flow/scripts/liberty.tcl
 
 # LIBRARIES
 # Placement is judged at SS 0.63 V 100 C alone. From the clock tree on, repair sees the slow and
@@ -23,7 +24,7 @@ proc cell_libraries {corner} {
   foreach flavor $flavors {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       # FF has a second SIMPLE RVT release, so take the oldest of each group, as the platform does.
-      lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_*.lib*]] 0]
+      lappend files [mended_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_*.lib*]] 0]]
     }
   }
   return $files
