@@ -87,7 +87,7 @@ openroad_stage = cd $(BUILD_DIR)/$* && PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BU
 	openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
 	-log $(BUILD_DIR)/$*/$(1).log $(PROJECT_DIR)/$(if $(findstring /,$(2)),$(2),flow/scripts/$(2)).tcl
 
-STAGE_COMMON := $(call stamp,flow/scripts/load.tcl flow/%/settings.tcl flow/sdc/%.sdc)
+STAGE_COMMON := $(call stamp,flow/scripts/load.tcl flow/scripts/liberty.tcl flow/%/settings.tcl flow/sdc/%.sdc)
 
 # A stage named by its path under build/flow is the same file as its absolute target.
 build/flow/%: $(BUILD_DIR)/% ;
@@ -191,7 +191,8 @@ $(BUILD_DIR)/pinedale_bf/final.gds: $(BUILD_DIR)/pinedale_bf/final.def $(BUILD_D
 bf_lane-views: $(LANE_VIEWS)
 
 $(LANE_VIEWS) &: $(BUILD_DIR)/bf_lane/final.odb $(BUILD_DIR)/bf_lane/final.spef \
-	$(call stamp,flow/scripts/views.tcl flow/scripts/timing_model.tcl flow/sdc/bf_lane.sdc)
+	$(call stamp,flow/scripts/views.tcl flow/scripts/timing_model.tcl flow/scripts/abstract_obs.py \
+	  flow/scripts/load.tcl flow/scripts/liberty.tcl flow/bf_lane/settings.tcl flow/sdc/bf_lane.sdc)
 	for corner in slow fast typical; do \
 	  cd $(BUILD_DIR)/bf_lane && VIEW_CORNER=$$corner PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LEVEL=bf_lane NUM_CORES=$(NUM_CORES) \

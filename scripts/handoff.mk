@@ -62,7 +62,8 @@ $(HANDOFF_DIR)/bf_lane/bf_lane_%.lib: $(HANDOFF_WORK)/bf_lane/source.ok $(HANDOF
 # One session a corner, from the signed-off database and sign-off's SPEF, written by the same procs
 # as the lane's views. The LEF comes with SS.
 HANDOFF_TOP_VIEW_SOURCES := $(HANDOFF_WORK)/pinedale_bf/source.ok $(call stamp,flow/scripts/handoff_views.tcl \
-	flow/scripts/timing_model.tcl flow/scripts/load.tcl flow/pinedale_bf/settings.tcl flow/sdc/pinedale_bf.sdc)
+	flow/scripts/timing_model.tcl flow/scripts/abstract_obs.py flow/scripts/load.tcl flow/scripts/liberty.tcl \
+	flow/pinedale_bf/settings.tcl flow/sdc/pinedale_bf.sdc)
 handoff_top_view = export VIEW_CORNER=$(call corner_name,$(1)) HANDOFF_OUT=$(HANDOFF_DIR)/pinedale_bf \
 	HANDOFF_WORK=$(HANDOFF_WORK)/pinedale_bf \
 	HANDOFF_SPEF=$(HANDOFF_SIGNOFF_DIR)/pinedale_bf/parasitics/$(1).spef && \
@@ -122,10 +123,14 @@ handoff-doc: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/$(level).odb)
 	$(foreach level,$(LEVELS),$(call pin_order_doc,$(level),doc/pin_order_$(level).rst) &&) true
 
 # LEF AND LIBERTY PINS
+# The pins and supplies of the LEF against each Liberty view, then the LEF's OBS over its outline.
+handoff_obs_check = $(PYTHON_EXE) flow/scripts/abstract_obs.py --check --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
 $(HANDOFF_WORK)/%/pins.ok: $(HANDOFF_DIR)/%/$$*.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/%/$$*_$(corner).lib) \
-	$(call stamp,flow/scripts/handoff_pins.tcl)
+	$(call stamp,flow/scripts/handoff_pins.tcl flow/scripts/abstract_obs.py)
 	mkdir -p $(@D)
 	tclsh flow/scripts/handoff_pins.tcl $(filter %.lef %.lib,$^)
+	$(handoff_obs_check) $(filter %.lef,$^)
 	touch $@
 
 # CLOCK INSERTION
@@ -165,14 +170,22 @@ $(HANDOFF_DIR)/%/MANIFEST.tsv: $$(call handoff_views,$$*)
 
 # BAD INPUTS
 # Each hand-off check on a bad input, which must fail: a LEF and a Liberty view that differ in
-# three pins, a DEF with a pin inside the die and one at a corner, an SDC that sources a file and
-# one that names a port the netlist does not have.
+# three pins, a LEF with M4 open along its east edge beside a Liberty view whose VDD is a plain
+# pin, a DEF with a pin inside the die and one at a corner, an SDC that sources a file and one
+# that names a port the netlist does not have.
 handoff-bad: $(HANDOFF_DIR)/bf_lane/bf_lane.v
 	mkdir -p $(HANDOFF_WORK)/bad
 	! tclsh flow/scripts/handoff_pins.tcl tests/cases/handoff_bad_pins.lef tests/cases/handoff_bad_pins.lib \
 	  > $(HANDOFF_WORK)/bad/pins.log
 	grep -c '^FAIL .* in the LEF and' $(HANDOFF_WORK)/bad/pins.log | grep -qx 2
 	grep -q '^FAIL .* not in the LEF' $(HANDOFF_WORK)/bad/pins.log
+	! tclsh flow/scripts/handoff_pins.tcl tests/cases/handoff_bad_views.lef tests/cases/handoff_bad_views.lib \
+	  > $(HANDOFF_WORK)/bad/supplies.log
+	grep -q '^FAIL VDD is no pg_pin' $(HANDOFF_WORK)/bad/supplies.log
+	grep -c '^FAIL' $(HANDOFF_WORK)/bad/supplies.log | grep -qx 2
+	! $(handoff_obs_check) tests/cases/handoff_bad_views.lef > $(HANDOFF_WORK)/bad/obs.log
+	grep -c '^FAIL' $(HANDOFF_WORK)/bad/obs.log | grep -qx 1
+	grep -q '^FAIL .* M4 open: 81.783 um2 in (92.444 0) to (93.744 62.91)' $(HANDOFF_WORK)/bad/obs.log
 	openroad -python -exit scripts/pin_order.py --def tests/cases/pin_order_bad.def --expect-fail
 	! ( $(call handoff_sdc_check,tests/cases/handoff_bad_source.sdc,bf_lane,$(HANDOFF_WORK)/bad/sdc_source.log) )
 	! ( $(call handoff_sdc_check,tests/cases/handoff_bad_port.sdc,bf_lane,$(HANDOFF_WORK)/bad/sdc_port.log) )

@@ -1,6 +1,7 @@
 # PINS OF A LEF ABSTRACT AGAINST A LIBERTY VIEW
 # Run by tclsh with the LEF, then one or more Liberty files of the same cell. Every signal pin
-# must be in both, with the same direction. Supply pins need only be present in each.
+# must be in both, with the same direction. Each supply pin of the LEF must be a pg_pin of the
+# matching type in every Liberty file, with a voltage that the library maps.
 lassign $argv lef
 set libs [lrange $argv 1 end]
 if {$lef eq "" || ![llength $libs]} {
@@ -71,6 +72,58 @@ proc liberty_pins {path} {
   return $pins
 }
 
+# SUPPLIES
+# The pg_pins with their type and voltage name, and the library's voltage map
+proc liberty_supplies {path} {
+  set supplies {}
+  set voltages {}
+  set pin ""
+  foreach line [split [slurp $path] \n] {
+    if {[regexp {^\s*voltage_map\s*\(\s*"?(\w+)"?\s*,\s*([-+0-9.eE]+)\s*\)} $line -> name voltage]} {
+      dict set voltages $name $voltage
+    } elseif {[regexp {^\s*pg_pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+      dict set supplies $pin {pg_type "" voltage_name ""}
+    } elseif {[regexp {^\s*pin\s*\(} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*(pg_type|voltage_name)\s*:\s*"?(\w+)"?} $line -> field value]} {
+      dict set supplies $pin $field $value
+    }
+  }
+  return [list $supplies $voltages]
+}
+
+proc check_supplies {lef_pins lib} {
+  lassign [liberty_supplies $lib] supplies voltages
+  set failures 0
+  foreach {use type} {power primary_power ground primary_ground} {
+    set names [dict keys [dict filter $lef_pins script {name fields} {expr {[dict get $fields use] eq $use}}]]
+    if {![llength $names]} {
+      puts "FAIL the LEF has no $use pin to check [file tail $lib] against"
+      incr failures
+    }
+    foreach name $names {
+      if {![dict exists $supplies $name]} {
+        puts "FAIL $name is no pg_pin in [file tail $lib]"
+        incr failures
+        continue
+      }
+      set pg_type [dict get $supplies $name pg_type]
+      set voltage_name [dict get $supplies $name voltage_name]
+      if {$pg_type ne $type} {
+        puts "FAIL $name has pg_type \"$pg_type\" in [file tail $lib], not $type"
+        incr failures
+      }
+      if {![dict exists $voltages $voltage_name]} {
+        puts "FAIL $name has voltage_name \"$voltage_name\" in [file tail $lib], which has no voltage_map of it"
+        incr failures
+      } else {
+        puts "[file tail $lib]: $name $pg_type at [dict get $voltages $voltage_name] V"
+      }
+    }
+  }
+  return $failures
+}
+
 # COMPARISON
 set failures 0
 foreach lib $libs {
@@ -97,6 +150,7 @@ foreach lib $libs {
       incr failures
     }
   }
+  incr failures [check_supplies $lef_pins $lib]
   puts "[file tail $lib]: [dict size $lib_pins] pins against [dict size $lef_pins] in [file tail $lef]"
 }
 if {$failures} {

@@ -31,9 +31,10 @@ set_clock_slews [dict get $clock_slews $corner]
 # ABSTRACT
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  cover_abstract $out/$level.lef
 }
 
 # TIMING MODEL
 # Four derates for every cell and net, and two more for the SRAMs' own delays
 write_timing_view $work/${level}_${tag}_model.lib $out/${level}_$tag.lib ${level}_$tag $level \
-  [model_derates $constraints 6] [dict keys [dict get $clock_slews $corner]]
+  [model_derates $constraints 6] [dict keys [dict get $clock_slews $corner]] $corner

@@ -212,13 +212,114 @@ proc output_arrivals {} {
   return $arrivals
 }
 
+# ABSTRACT
+# write_abstract_lef blocks only the occupied area and leaves strips along the outline open, so
+# abstract_obs.py blocks the whole outline again on every routing layer, the pins excepted.
+proc cover_abstract {lef} {
+  global project platform
+  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+  puts [exec $python $project/flow/scripts/abstract_obs.py \
+    --tech $platform/lef/asap7_tech_1x_201209.lef $lef 2>@ stderr]
+}
+
+# SUPPLY PINS
+# The rails' voltages in the corner's cell libraries, which must all agree
+proc supply_voltages {corner} {
+  set voltages {}
+  foreach path [cell_libraries $corner] {
+    set file [open $path rb]
+    if {[string match *.gz $path]} {
+      zlib push gunzip $file
+    }
+    while {[gets $file line] >= 0 && ![regexp {^\s*cell\s*\(} $line]} {
+      if {![regexp {^\s*voltage_map\s*\(\s*(\w+)\s*,\s*([-+0-9.eE]+)\s*\)} $line -> rail voltage]} continue
+      if {[dict exists $voltages $rail] && [dict get $voltages $rail] != $voltage} {
+        error "views: $rail is at [dict get $voltages $rail] V and at $voltage V in [file tail $path]"
+      }
+      dict set voltages $rail $voltage
+    }
+    close $file
+  }
+  foreach rail {VDD VSS} {
+    if {![dict exists $voltages $rail]} {
+      error "views: no voltage_map of $rail in the $corner cell libraries"
+    }
+  }
+  return $voltages
+}
+
+# write_timing_model lists the level's supply ports as plain pins. Each becomes a pg_pin at the
+# voltage of the cell libraries' VDD or VSS, and every signal pin is related to them when the
+# level has one of each.
+proc declare_supply_pins {lines voltages} {
+  set supplies {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set type [$bterm getSigType]
+    if {$type eq "POWER"} {
+      dict set supplies [$bterm getName] {primary_power VDD}
+    } elseif {$type eq "GROUND"} {
+      dict set supplies [$bterm getName] {primary_ground VSS}
+    }
+  }
+  set powers [dict keys [dict filter $supplies value {primary_power *}]]
+  set grounds [dict keys [dict filter $supplies value {primary_ground *}]]
+  if {![llength $powers] || ![llength $grounds]} {
+    error "views: the level needs a power and a ground port, and has [dict keys $supplies]"
+  }
+
+  set model_voltage [lsearch -inline -regexp $lines {^\s*nom_voltage\s*:}]
+  if {![regexp {:\s*([-+0-9.eE]+)} $model_voltage -> nominal] || $nominal != [dict get $voltages VDD]} {
+    error "views: the model's nom_voltage is not the cell libraries' VDD of [dict get $voltages VDD] V"
+  }
+
+  set result {}
+  set found {}
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {![regexp {^(\s*)pin\("([^"]+)"\)\s*\{} $line -> indent name]} {
+      lappend result $line
+      if {[regexp {^\s*voltage_unit\s*:} $line]} {
+        foreach supply [concat $powers $grounds] {
+          lappend result "  voltage_map ($supply, [dict get $voltages [lindex [dict get $supplies $supply] 1]]);"
+        }
+        lappend found voltage_map
+      }
+      continue
+    }
+    if {![dict exists $supplies $name]} {
+      lappend result $line
+      if {[llength $powers] == 1 && [llength $grounds] == 1} {
+        lappend result "$indent  related_power_pin : \"$powers\";" "$indent  related_ground_pin : \"$grounds\";"
+      }
+      continue
+    }
+
+    # The plain pin's whole group gives way to a pg_pin
+    set depth 0
+    for {} {$index < [llength $lines]} {incr index} {
+      set text [lindex $lines $index]
+      incr depth [expr {[regexp -all {\{} $text] - [regexp -all {\}} $text]}]
+      if {$depth == 0} break
+    }
+    lappend result "${indent}pg_pin(\"$name\") \{" "$indent  pg_type : [lindex [dict get $supplies $name] 0];" \
+      "$indent  voltage_name : \"$name\";" "$indent\}"
+    lappend found $name
+  }
+  foreach name [concat voltage_map [dict keys $supplies]] {
+    if {$name ni $found} {
+      error "views: no [expr {$name eq "voltage_map" ? "voltage_unit line" : "pin $name"}] in the model"
+    }
+  }
+  return $result
+}
+
 # TIMING VIEW
 # write_timing_model sets the derates aside and keeps only the latest arrival at each output, so its
 # arcs are the level's own delays, late and without on-chip variation. The level above derates the
 # clock-to-output arcs itself, so those stay as written, and each gets an early twin with the
 # earliest arrival, which it takes for hold. It derates no setup or hold arc, so those are found
 # again with the level's own derates. The clock ports are those with a slew of their own.
-proc write_timing_view {model view library cell derates clocks} {
+proc write_timing_view {model view library cell derates clocks corner} {
   write_timing_model -library_name $library -cell_name $cell $model
   set file [open $model]
   set lines [sort_clock_arcs [split [read $file] \n] $clocks]
@@ -328,6 +429,7 @@ proc write_timing_view {model view library cell derates clocks} {
   }
   set view_lines [linsert $view_lines $templates "  lu_table_template(constraint_slew) \{" \
     "    variable_1 : constrained_pin_transition;" "    index_1(\"$index\");" "  \}"]
+  set view_lines [declare_supply_pins $view_lines [supply_voltages $corner]]
   set file [open $view w]
   puts -nonewline $file [join $view_lines \n]
   close $file

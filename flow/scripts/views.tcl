@@ -27,9 +27,10 @@ set_clock_slews [dict get $clock_slews $corner]
 # ABSTRACT
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+  cover_abstract $build/views/$level.lef
 }
 
 # TIMING MODEL
 # The partition's SDC sets four derates, for every cell and net early and late.
 write_timing_view $build/views/${level}_${corner}_model.lib $build/views/${level}_$corner.lib \
-  ${level}_$corner $level [model_derates $constraints 4] [dict keys [dict get $clock_slews $corner]]
+  ${level}_$corner $level [model_derates $constraints 4] [dict keys [dict get $clock_slews $corner]] $corner
