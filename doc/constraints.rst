@@ -198,9 +198,44 @@ The delays of every port and mode, as sign-off should hold them, are below. The 
 
 The 5% derates, early and late on cells and nets, are set in both SDC files, so that the flow and sign-off read the same ones.
 
+Repair margins
+--------------
+
+The SDC's hold uncertainty (8 ps) and derates are sign-off's own margins. The flow's repair stages add a margin of their own only for the error of the parasitics that each stage repairs on. We measured that error on the databases of run r24 (``make hold-correlation``, runs/r25_release.rst): each stage's hold slack at FF against sign-off's extracted read of the final netlist, endpoint by endpoint, in both modes. The margins in ``flow/*/settings.tcl`` follow from it.
+
+* The tree and global-route stages repair on estimated parasitics. Their margin is the 99th percentile of the estimate's optimism over the endpoints that sign-off reads within 50 ps of zero, rounded up. The rest is left to the ECO.
+* The ECO repairs on the extraction of the routed database, which sign-off's extraction follows closely. Its margin is the worst optimism over the same endpoints. The top's ECO also covers the gap between the lane views and flat timing at the boundary (1.6 ps in r24), and the full route that follows each of its repairs.
+* Inside a partition the flat read and the lane's own read agree to 0.0 ps on the 99th percentile and within 0.0 ps on every register that the top does not feed (r24), so the lane's ECO carries no flat term.
+
+.. list-table:: Hold margins at FF (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - ``bf_lane``
+     - ``pinedale_bf``
+   * - tree, func (``hold_margin``)
+     - placement estimate
+     - 7
+     - TOP_TREE_FUNC
+   * - tree, shift (``shift_hold_margin``)
+     - placement estimate
+     - 7
+     - TOP_TREE_SHIFT
+   * - global route (``grt_hold_margin``)
+     - global-route estimate
+     - 8
+     - TOP_GRT
+   * - ECO, func and shift (``eco_hold_margin``)
+     - extraction of the routed stage
+     - 2
+     - TOP_ECO
+
+Until r24 the margins were 15 ps at the tree and at global route, 30 ps for shift and 25 ps in the top's ECO, set before any correlation. The shift margin alone put a hold buffer on nearly every scan hop within a clock leaf, which reads about 20 to 30 ps of hold at FF.
+
 Known gaps
 ----------
 
-* In shift, OpenSTA stops the clock at a clock gate whose SE is held at 1, so the registers behind ``bf_clock_gate`` show as unconstrained in the flow's own ``check_setup``. Sign-off times them. CI runs ``check_setup`` in func only and reads the shift constraints for unmatched queries.
+* In shift, OpenSTA passes no clock edge through an ASAP7 ICG whose SE is held at 1, because of the condition on the cell's falling output arc. Up to r24 the registers behind ``bf_clock_gate`` (2,148 of the lane's 3,668) were therefore untimed in the flow's shift reads, and only sign-off, which reads the library without that condition, timed them. The flow and the project's own reads now take a copy of the cell library without the condition (``flow/scripts/liberty.tcl``, under ``build/liberty``), as sign-off does.
 * The lane views used at the top are written from the routed and extracted partition, one OpenROAD session per corner (SS, FF and TT), because with several corners loaded every view takes the slow clock-to-output. They are written from a copy of ``flow/sdc/bf_lane.sdc`` without ``set_driving_cell``, which ``write_timing_model`` would otherwise count into every arc, and the clock tree path arcs are kept, so the top balances its tree to them.
 * One lane model serves both of the top's modes. The copy of the SDC also drops the case analysis on ``test_mode`` and ``scan_en`` and creates ``scan_clk`` beside ``core_clk`` and ``rx_clk``, so the model has setup, hold and clock tree arcs against all three clock pins. The top's case analysis on the clock ports of the other mode picks each mode's arcs from the same file.

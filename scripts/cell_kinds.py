@@ -24,7 +24,8 @@ REPAIR = ("6_placed", "7_2_cts", "7_cts", "8_grt") + ECO
 HOLD_MODE = {"7_2_cts": "func", "8_grt": "func", "9_eco_func": "func", "7_cts": "shift", "9_eco": "shift"}
 HOLD_LOG = {"7_2_cts": "7_2_cts_repair.log", "8_grt": "8_grt.log", "9_eco_func": "9_eco_func.log",
             "7_cts": "7_3_cts_shift.log", "9_eco": "9_eco_shift.log"}
-CHAIN_LOG = {"clock_delay": "7_1_balance.log", "scan_delay": "7_1_balance_shift.log"}
+CHAIN_LOG = {"pinedale_bf": {"clock_delay": "7_1_balance.log", "scan_delay": "7_1_balance_shift.log"},
+             "bf_lane": {"scan_delay": "7_1_cts.log"}}
 
 # KINDS
 # In the order of the table. RTL logic comes first, one row a module, ahead of these.
@@ -264,7 +265,7 @@ def count(arguments):
         notes.append(f"{stage}: {placed} hold buffers of {inserted} inserted ({log})")
         if placed > inserted:
             failures.append(f"{placed} hold buffers date from {stage}, whose log inserted {inserted}")
-    for prefix, log in CHAIN_LOG.items():
+    for prefix, log in CHAIN_LOG[level].items():
         placed = sum(1 for name, _, _ in counted if re.fullmatch(rf"{prefix}\d+", name))
         if not placed:
             continue

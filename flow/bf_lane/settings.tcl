@@ -30,6 +30,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 # Clock root instance and scan port index of each chain: scan_in[0] rx, scan_in[1] core.
 set scan_roots {u_rx_clock_mux/ {0} u_core_clock_mux/ {1}}
 set scan_band 5.4
+set scan_arrival_bin 10               ;# ps at SS, chain hops within a bin keep their own delay as hold
 set repair_setup 1
 set setup_margin 0
 
@@ -40,12 +41,19 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 30
-set hold_margin 15
-set shift_hold_margin 30
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_delay_step 32.0              ;# ps, one BUFx4 at SS on the short wire to the next
+set row_height 0.27
+
+# Hold margins: the 99th percentile of each estimate's optimism against sign-off at FF, on the
+# endpoints within 50 ps of zero, rounded up (doc/constraints.rst, "Repair margins")
+set hold_margin 7                      ;# ps, tree stage, func
+set shift_hold_margin 7                ;# ps, tree stage, shift
 
 # GLOBAL ROUTE
+set grt_hold_margin 8                  ;# ps
 # M2 carries most of the pin access, so it keeps the most spare capacity.
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
 
 # ECO
-set eco_hold_margin 8                   ;# ps, on extracted parasitics, against flat reads a few ps worse
+set eco_hold_margin 2                  ;# ps, the worst optimism of the extraction within 50 ps of zero

@@ -175,9 +175,12 @@ foreach net $branch_nets {
 }
 puts "Clock: $branch_leaves leaf buffers added for registers on branch nets"
 
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds the
-# register tree's nearest leaf buffer, so it is clocked with that leaf's registers. Hung on the
-# leaf net itself, its pin slowed that leaf's clock edge past the 60 ps limit at TT.
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the tree a few levels above
+# the net that feeds the nearest leaf buffer. Clocked with that leaf's registers, every SRAM input
+# missed its 50 ps hold by up to 30 ps at FF before repair (r24), and took about 1,000 hold
+# buffers. Two levels higher the SRAM takes its clock about 70 ps earlier at SS, which its inputs'
+# setup slack of at least 154 ps at the tree stage allows. Hung on the leaf net itself, its pin
+# slowed that leaf's clock edge past the 60 ps limit at TT.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
@@ -209,20 +212,26 @@ foreach iterm $srams {
     }
   }
   set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < $sram_clock_levels} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} break
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
   set sram_net [clock_buffer clock_sram$index $clock_root_buffer \
     [expr {[ord::dbu_to_microns $pin_x] - 3.0}] [ord::dbu_to_microns $pin_y] $feed]
   $iterm connect $sram_net
-  puts [format "Clock: [$inst getName] beside [$best getName]'s feed, %.1f um from that leaf" \
-    [ord::dbu_to_microns $best_distance]]
+  puts [format "Clock: [$inst getName] from [$feed getName], %d levels above [$best getName]'s feed, %.1f um from that leaf" \
+    $level [ord::dbu_to_microns $best_distance]]
   incr index
 }
 
 # SCAN CHAINS ALONG THE TREE
 # Stitched by location, two hops in three went from one leaf to another, and there the tree's
 # derates below the common buffer ate up to 57 ps of hold before repair. The chains are stitched
-# again leaf by leaf, in the tree's depth-first order, so that nearly every hop shares its leaf
-# buffer. A few registers hang on branch nets, and count as a leaf of their own. Membership may move between the two chains, and a synchronizer keeps its two stages
-# together.
+# again leaf by leaf, from the latest arrival bin to the earliest (scan_tree.tcl), so that a hop
+# shares its leaf buffer or runs to an earlier clock. A few registers hang on branch nets, and
+# count as a leaf of their own. Membership may move between the two chains, and a synchronizer
+# keeps its two stages together.
 source $project/flow/scripts/scan_tree.tcl
 
 set chain_ports [lindex $scan_roots 1]
@@ -232,7 +241,7 @@ foreach inst [$block getInsts] {
     incr flop_count
   }
 }
-set ordered [tree_flops $register_net [synchronizer_pairs]]
+set ordered [tree_flops $register_net [synchronizer_pairs] {clkbuf*} $scan_arrival_bin]
 if {[llength $ordered] != $flop_count} {
   error "Scan: [llength $ordered] flops on the register tree's leaves, $flop_count in the block"
 }

@@ -1,9 +1,6 @@
 # MARGINS
 # Sign-off's extraction read a lane input net 7% over the slew limit that this repair had met.
-# Flat timing read the hold of lane outputs into the top's registers up to 20 ps worse than the
-# lane views do (shift, FF), so the top repairs hold to a wider margin than the lane.
 set eco_slew_margin 20
-set eco_hold_margin 25
 
 # LONG CLOCK LEAVES
 # A leaf net that spans far more than its cluster is split. A second buffer on the same feed takes

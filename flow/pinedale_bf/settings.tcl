@@ -48,6 +48,7 @@ set setup_margin 0
 # Both top chains start at the core clock root: scan_in[8] west half, scan_in[9] east half.
 set scan_roots {u_core_mux/ {8 9}}
 set scan_band 5.4
+set scan_arrival_bin 10               ;# ps at SS, chain hops within a bin keep their own delay as hold
 
 # CLOCK TREE
 set row_height 0.27
@@ -58,11 +59,16 @@ set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_delay_step 32.0             ;# ps, one BUFx4 at SS on the short wire to the next
 set clock_cluster_size 20
 set clock_cluster_diameter 30
-set hold_margin 15
-set shift_hold_margin 30
+set sram_clock_levels 2                ;# tree levels above the nearest leaf's feed
+
+# Hold margins: the 99th percentile of each estimate's optimism against sign-off at FF, on the
+# endpoints within 50 ps of zero, rounded up (doc/constraints.rst, "Repair margins")
+set hold_margin 16                     ;# ps, tree stage, func
+set shift_hold_margin 15               ;# ps, tree stage, shift
 
 # GLOBAL ROUTE
+set grt_hold_margin 13                 ;# ps
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
 # ECO
-set eco_hold_margin 8                   ;# ps, on extracted parasitics, against flat reads a few ps worse
+set eco_hold_margin 4                  ;# ps, the extraction's worst optimism within 50 ps of zero and the boundary gap

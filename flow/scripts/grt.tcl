@@ -22,7 +22,7 @@ report_tns -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $grt_hold_margin
 global_connect
 detailed_placement
 check_placement -verbose

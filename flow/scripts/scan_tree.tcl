@@ -1,7 +1,7 @@
 # SCAN CHAINS ALONG A CLOCK TREE
-# A chain is stitched leaf by leaf in the tree's depth-first order, so that nearly every hop shares
-# its leaf buffer and keeps the reconvergence credit below it. The tree is walked through the
-# instances whose name or master matches one of the patterns in follow.
+# A chain is stitched leaf by leaf, so that nearly every hop shares its leaf buffer and keeps the
+# reconvergence credit below it. The tree is walked depth first through the instances whose name
+# or master matches one of the patterns in follow.
 
 proc tree_leaves {net {follow {clkbuf*}}} {
   set children {}
@@ -134,29 +134,84 @@ proc synchronizer_pairs {} {
   return $second_stages
 }
 
-# Flops on each leaf run west to east and east to west on alternate leaves.
-proc tree_flops {root second_stages {follow {clkbuf*}}} {
-  set ordered {}
-  set direction 1
-  foreach leaf [tree_leaves $root $follow] {
-    set flops {}
+# Mean late arrival at the registers of each leaf net, from the tree as placed
+proc leaf_arrivals {leaves} {
+  propagate_clocks
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach leaf $leaves {
+    set total 0.0
+    set count 0
     foreach iterm [$leaf getITerms] {
+      if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+      set pin [get_pins [[$iterm getInst] getName]/CLK]
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    dict set arrivals $leaf [expr {$count ? $total / $count : 0.0}]
+  }
+  return $arrivals
+}
+
+# Flops on each leaf run west to east and east to west on alternate leaves. With an arrival bin
+# (ps), the leaves go from the latest bin to the earliest, each bin swept along x, so that a hop
+# between leaves runs from a later clock to an earlier one or stays within one bin.
+proc tree_flops {root second_stages {follow {clkbuf*}} {bin 0}} {
+  set leaves {}
+  foreach net [tree_leaves $root $follow] {
+    set flops {}
+    set sum_x 0
+    foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[string match SDFH* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
-        lappend flops [list $inst [expr {$direction * $x}]]
+        lappend flops [list $inst $x]
+        incr sum_x $x
       }
     }
-    foreach flop [lsort -integer -index 1 $flops] {
-      set inst [lindex $flop 0]
-      set second ""
-      if {[dict exists $second_stages [$inst getName]]} {
-        set second [dict get $second_stages [$inst getName]]
-        if {$second eq ""} continue
-      }
-      lappend ordered $inst {*}$second
+    if {[llength $flops]} {
+      lappend leaves [list $net $flops [expr {$sum_x / [llength $flops]}]]
     }
-    set direction [expr {-$direction}]
+  }
+
+  set sweeps [list $leaves]
+  if {$bin > 0} {
+    set arrivals [leaf_arrivals [lmap leaf $leaves {lindex $leaf 0}]]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set bins {}
+    foreach leaf $leaves {
+      dict lappend bins [expr {int(($latest - [dict get $arrivals [lindex $leaf 0]]) / $bin)}] $leaf
+    }
+    set sweeps {}
+    set direction increasing
+    foreach index [lsort -integer [dict keys $bins]] {
+      lappend sweeps [lsort -integer -$direction -index 2 [dict get $bins $index]]
+      set direction [expr {$direction eq "increasing" ? "decreasing" : "increasing"}]
+    }
+    puts [format "Scan: %d leaves in %d arrival bins of %.0f ps" [llength $leaves] [llength $sweeps] $bin]
+  }
+
+  set ordered {}
+  set direction 1
+  foreach sweep $sweeps {
+    foreach leaf $sweep {
+      set flops [lmap flop [lindex $leaf 1] {list [lindex $flop 0] [expr {$direction * [lindex $flop 1]}]}]
+      foreach flop [lsort -integer -index 1 $flops] {
+        set inst [lindex $flop 0]
+        set second ""
+        if {[dict exists $second_stages [$inst getName]]} {
+          set second [dict get $second_stages [$inst getName]]
+          if {$second eq ""} continue
+        }
+        lappend ordered $inst {*}$second
+      }
+      if {$bin <= 0} {
+        set direction [expr {-$direction}]
+      }
+    }
+    if {$bin > 0} {
+      set direction [expr {-$direction}]
+    }
   }
   return $ordered
 }
