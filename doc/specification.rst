@@ -316,7 +316,7 @@ Floorplan and clocking
 * The top band spans the die north of the partitions. ``bf_align``, the tracker and the coefficient SRAM sit at the centre, the crossbars and adder trees east of centre, and the station SRAMs at the east end, each with its pin edge facing its logic. An east column beside lane 3 carries the output stage down to the beam pins.
 * Partitions route on M1 to M5 with power pins on M5 straps. The top routes on M1 to M7, and M8 and M9 carry power only. The chip feeds the block from bumps on a 40 um pitch per rail.
 * Each partition's die is 93.744 x 62.910 um (5,897 um2), which puts 58% of its core under cells and taps after routing.
-* ``core_clk`` enters mid-south between lanes 1 and 2 and runs up that channel as a trunk, then in a symmetric H to the four partition ``core_clk`` pins at their north-edge centres. The top's own registers are balanced to the partitions' latency. The budget is 250 ps for the trunk and 300 ps inside a partition, against 590 ps of insertion and 100 ps of skew across the whole domain. ``scan_clk`` reaches the partitions' ``scan_clk`` pins through an H of the same shape, so the balance holds in shift too.
+* ``core_clk`` enters mid-south between lanes 1 and 2 and runs up that channel as a trunk, then in a symmetric H to the four partition ``core_clk`` pins at their north-edge centres. The top's own registers are balanced to the partitions' latency. The budget is 250 ps for the trunk and 300 ps inside a partition, against 590 ps of insertion and 100 ps of skew across the whole domain. ``scan_clk`` reaches the partitions' ``scan_clk`` pins through an H of the same shape, so the balance holds in shift too. In shift both root muxes of a partition pass ``scan_clk``, and a delay chain ahead of the rx mux's scan input brings the shallower rx tree to the core tree. Measured flat over every register of the block, like ``core_clk``, ``scan_clk`` is held to 100 ps of skew. Its insertion has no bound, since shift runs at 100 MHz.
 * Each ``rx_clk`` goes straight from its pin into its partition, 350 ps at most to any register and 80 ps of skew. The shallow tree also keeps the 0.30 ns input hold.
 * Scan clock muxes (``bf_clock_mux``) sit at each tree root. One chain per domain: ``scan_in[2k]`` is lane k's rx chain, ``scan_in[2k+1]`` its core chain, and 8 and 9 are the top's. Clock gates are ``bf_clock_gate`` over the kit's ICG with its test enable on ``scan_en``.
 

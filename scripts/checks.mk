@@ -94,12 +94,18 @@ check-flat: $(FLAT_SCRIPTS)
 	  tail -n 8 $(CHECKS_DIR)/flat/$$mode.$$corner.log; \
 	done; done; exit $$status
 
-# The bad case slows the H's leaf buffer ahead of one partition, and the clock line must fail.
+# Each bad case slows the H's leaf buffer ahead of one partition, core_clk's in func and
+# scan_clk's in shift, and the clock line must fail.
 .PHONY: check-flat-bad
-check-flat-bad: $(FLAT_SCRIPTS) $(call stamp,tests/cases/flat_bad_skew.tcl)
+check-flat-bad: $(FLAT_SCRIPTS) $(call stamp,tests/cases/flat_bad_skew.tcl tests/cases/flat_bad_scan_skew.tcl)
 	mkdir -p $(CHECKS_DIR)/flat_bad
 	! SIGNOFF_MODE=func FLAT_CORNER=SS FLAT_LANE_DIR=$(FLAT_LANE_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) \
 	  FLAT_CASE=tests/cases/flat_bad_skew.tcl FLAT_REPORT=$(CHECKS_DIR)/flat_bad/func.SS.txt \
 	  PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
 	  sta -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_bad/func.SS.log 2>&1
 	grep -E "^clock core_clk .* FAIL$$" $(CHECKS_DIR)/flat_bad/func.SS.log
+	! SIGNOFF_MODE=shift FLAT_CORNER=SS FLAT_LANE_DIR=$(FLAT_LANE_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) \
+	  FLAT_CASE=tests/cases/flat_bad_scan_skew.tcl FLAT_REPORT=$(CHECKS_DIR)/flat_bad/shift.SS.txt \
+	  PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  sta -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_bad/shift.SS.log 2>&1
+	grep -E "^clock scan_clk .* FAIL$$" $(CHECKS_DIR)/flat_bad/shift.SS.log

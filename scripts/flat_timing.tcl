@@ -28,32 +28,38 @@ if {[info exists ::env(FLAT_CASE)]} {
 
 # CLOCK INSERTION AND SKEW
 # Late arrival at every register clock pin, from the clock's port, across the partitions and the top.
-set limits {core_clk {590 100} rx_clk0 {350 80} rx_clk1 {350 80} rx_clk2 {350 80} rx_clk3 {350 80}}
+# scan_clk has a bound on skew alone.
+set limits [dict get {
+  func {core_clk {590 100} rx_clk0 {350 80} rx_clk1 {350 80} rx_clk2 {350 80} rx_clk3 {350 80}}
+  shift {scan_clk {{} 100}}
+} $mode]
 set clock_failures 0
 set clock_lines {}
-if {$mode eq "func"} {
-  dict for {clock limit} $limits {
-    set pins [all_registers -clock $clock -clock_pins]
-    if {![llength $pins]} {
-      error "flat_timing: no register pins on $clock"
-    }
-    set latest 0.0
-    set earliest 1e9
-    foreach pin $pins {
-      set arrival [get_property $pin arrival_max_rise]
-      set latest [expr {max($latest, $arrival)}]
-      set earliest [expr {min($earliest, $arrival)}]
-    }
-    set skew [expr {$latest - $earliest}]
-    lassign $limit insertion_limit skew_limit
-    set verdict pass
-    if {$latest > $insertion_limit || $skew > $skew_limit} {
-      set verdict FAIL
-      incr clock_failures
-    }
-    lappend clock_lines [format "clock %-8s %s registers %5d insertion_ps %6.1f (at most %d) skew_ps %6.1f (at most %d) %s" \
-      $clock $corner [llength $pins] $latest $insertion_limit $skew $skew_limit $verdict]
+dict for {clock limit} $limits {
+  set pins [all_registers -clock $clock -clock_pins]
+  if {![llength $pins]} {
+    error "flat_timing: no register pins on $clock"
   }
+  set latest 0.0
+  set earliest 1e9
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "flat_timing: $clock does not reach [get_full_name $pin]"
+    }
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+  set skew [expr {$latest - $earliest}]
+  lassign $limit insertion_limit skew_limit
+  set verdict pass
+  if {($insertion_limit ne "" && $latest > $insertion_limit) || $skew > $skew_limit} {
+    set verdict FAIL
+    incr clock_failures
+  }
+  set bound [expr {$insertion_limit eq "" ? "no bound" : "at most $insertion_limit"}]
+  lappend clock_lines [format "clock %-8s %s registers %5d insertion_ps %6.1f (%s) skew_ps %6.1f (at most %d) %s" \
+    $clock $corner [llength $pins] $latest $bound $skew $skew_limit $verdict]
 }
 
 # REPORT
