@@ -204,8 +204,8 @@ Repair margins
 The SDC's hold uncertainty (8 ps) and derates are sign-off's own margins. The flow's repair stages add a margin of their own only for the error of the parasitics that each stage repairs on. We measured that error on the databases of run r24 (``make hold-correlation``, runs/r25_release.rst): each stage's hold slack at FF against sign-off's extracted read of the final netlist, endpoint by endpoint, in both modes. The margins in ``flow/*/settings.tcl`` follow from it.
 
 * The tree and global-route stages repair on estimated parasitics. Their margin is the 99th percentile of the estimate's optimism over the endpoints that sign-off reads within 50 ps of zero, rounded up. The rest is left to the ECO.
-* The ECO repairs on the extraction of the routed database, which sign-off's extraction follows closely. Its margin is the worst optimism over the same endpoints. The top's ECO also covers the gap between the lane views and flat timing at the boundary (1.6 ps in r24), and the full route that follows each of its repairs.
-* Inside a partition the flat read and the lane's own read agree to 0.0 ps on the 99th percentile and within 0.0 ps on every register that the top does not feed (r24), so the lane's ECO carries no flat term.
+* The ECO repairs on the extraction of the routed database, which sign-off's extraction follows closely, and nothing repairs func hold after it. Its margin is the worst optimism over the endpoints that its own read puts within 30 ps of zero, the range in which it repairs. At the top this covers the full route that follows each repair (5.0 ps in r24), and the margin adds the gap between the lane views and flat timing at the boundary (1.6 ps in r24).
+* Inside a partition the flat read and the lane's own read give the same hold, to 0.1 ps, at every register that the top does not feed (r24), so the lane's ECO carries no flat term.
 
 .. list-table:: Hold margins at FF (ps)
    :header-rows: 1
@@ -217,21 +217,21 @@ The SDC's hold uncertainty (8 ps) and derates are sign-off's own margins. The fl
    * - tree, func (``hold_margin``)
      - placement estimate
      - 7
-     - TOP_TREE_FUNC
+     - 15
    * - tree, shift (``shift_hold_margin``)
      - placement estimate
      - 7
-     - TOP_TREE_SHIFT
+     - 15
    * - global route (``grt_hold_margin``)
      - global-route estimate
      - 8
-     - TOP_GRT
+     - 12
    * - ECO, func and shift (``eco_hold_margin``)
      - extraction of the routed stage
      - 2
-     - TOP_ECO
+     - 7
 
-Until r24 the margins were 15 ps at the tree and at global route, 30 ps for shift and 25 ps in the top's ECO, set before any correlation. The shift margin alone put a hold buffer on nearly every scan hop within a clock leaf, which reads about 20 to 30 ps of hold at FF.
+Until r24 the margins were 15 ps at the tree and at global route, 30 ps for shift, 8 ps in the lane's ECO and 25 ps in the top's, set before any correlation. The shift margin alone put a hold buffer on nearly every scan hop within a clock leaf, which reads about 20 to 30 ps of hold at FF.
 
 Known gaps
 ----------

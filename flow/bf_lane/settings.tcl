@@ -56,4 +56,4 @@ set grt_hold_margin 8                  ;# ps
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
 
 # ECO
-set eco_hold_margin 2                  ;# ps, the worst optimism of the extraction within 50 ps of zero
+set eco_hold_margin 2                  ;# ps, the extraction's worst optimism within 30 ps of zero

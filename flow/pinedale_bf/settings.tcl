@@ -63,12 +63,12 @@ set sram_clock_levels 2                ;# tree levels above the nearest leaf's f
 
 # Hold margins: the 99th percentile of each estimate's optimism against sign-off at FF, on the
 # endpoints within 50 ps of zero, rounded up (doc/constraints.rst, "Repair margins")
-set hold_margin 16                     ;# ps, tree stage, func
+set hold_margin 15                     ;# ps, tree stage, func
 set shift_hold_margin 15               ;# ps, tree stage, shift
 
 # GLOBAL ROUTE
-set grt_hold_margin 13                 ;# ps
+set grt_hold_margin 12                 ;# ps
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
 # ECO
-set eco_hold_margin 4                  ;# ps, the extraction's worst optimism within 50 ps of zero and the boundary gap
+set eco_hold_margin 7                  ;# ps, the extraction's worst optimism within 30 ps of zero, and the boundary gap

@@ -19,12 +19,13 @@ set constraints [read_model_constraints $project/flow/sdc/$level.sdc $work/${lev
 # CLOCK SLEW AT THE PORTS
 # The SDC sets no input transition and drives every input, the clocks included, from a
 # BUFx4_ASAP7_75t_R. The values are the slews that this driver gives at each clock port of the
-# routed top with sign-off's SPEF (the larger of rise and fall). The model takes them as slews
-# and not as the driving cell, which would add the driver's delay into every clock-to-output arc.
+# routed top with sign-off's SPEF, the larger of rise and fall (r24, make clock-slews). The model
+# takes them as slews and not as the driving cell, which would add the driver's delay into every
+# clock-to-output arc.
 set clock_slews {
-  slow    {core_clk 16.4 rx_clk0 27.2 rx_clk1 27.2 rx_clk2 27.2 rx_clk3 27.2 scan_clk 16.4}
-  fast    {core_clk 7.7 rx_clk0 12.7 rx_clk1 12.7 rx_clk2 12.7 rx_clk3 12.7 scan_clk 7.7}
-  typical {core_clk 10.5 rx_clk0 17.6 rx_clk1 17.6 rx_clk2 17.6 rx_clk3 17.6 scan_clk 10.5}
+  slow    {core_clk 16.4 rx_clk0 28.5 rx_clk1 28.5 rx_clk2 28.5 rx_clk3 28.5 scan_clk 16.4}
+  fast    {core_clk 7.7 rx_clk0 13.2 rx_clk1 13.2 rx_clk2 13.2 rx_clk3 13.2 scan_clk 7.7}
+  typical {core_clk 10.5 rx_clk0 18.4 rx_clk1 18.4 rx_clk2 18.4 rx_clk3 18.4 scan_clk 10.5}
 }
 set_clock_slews [dict get $clock_slews $corner]
 

@@ -14,13 +14,13 @@ set constraints [read_model_constraints $project/flow/sdc/$level.sdc $build/view
 
 # CLOCK SLEW AT THE PINS
 # Without it the clock ports are ideal and every arc is early by the slew's share, 2 ps at FF. The
-# values are the top's at the partitions' pins (r14, the larger of rise and fall): rx_clk from the
-# top's port and the BUFx4 that the top's SDC puts ahead of it, core_clk and scan_clk from the leaves
-# of the top's H.
+# values are the routed top's at the partitions' pins, the larger of rise and fall and the worst of
+# the four (r24, make clock-slews): rx_clk from the top's port and the BUFx4 that the top's SDC puts
+# ahead of it, core_clk and scan_clk from the leaves of the top's H.
 set clock_slews {
-  slow    {core_clk 15 rx_clk 27 scan_clk 13}
-  fast    {core_clk 8.5 rx_clk 13 scan_clk 7.5}
-  typical {core_clk 10.5 rx_clk 18 scan_clk 9}
+  slow    {core_clk 16.7 rx_clk 28.5 scan_clk 13.7}
+  fast    {core_clk 9.9 rx_clk 13.2 scan_clk 8.0}
+  typical {core_clk 11.8 rx_clk 18.4 scan_clk 9.7}
 }
 set_clock_slews [dict get $clock_slews $corner]
 
