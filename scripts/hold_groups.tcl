@@ -1,5 +1,6 @@
-# Hold buffers of a level's final database by the stage that inserted them and by the start and end
-# of the worst hold path through each. Run by openroad with the flow's environment and HOLD_GROUPS_OUT.
+# Hold buffers of a level's final database by the stage that inserted them and by what drives and
+# what loads the run of buffers that each sits on. Run by openroad with the flow's environment and
+# HOLD_GROUPS_OUT.
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 
 # STAGE OF EACH BUFFER
@@ -21,51 +22,87 @@ dict for {stage label} $stages {
   odb::dbDatabase_destroy $db
 }
 
-load_stage final.odb slow
-propagate_clocks
-estimate_parasitics -placement
-read_tree_constraints
+read_libraries
+read_db $build/final.odb
 
 # OWNERS
-proc owner {pin} {
-  set name [get_full_name $pin]
-  if {[llength [get_ports -quiet $name]]} {
-    return port
-  }
-  set cell [get_cells -of_objects $pin]
-  set master [get_property [get_lib_cells -of_objects $cell] name]
-  if {$master eq "bf_lane"} {
-    return partition
-  }
-  if {[string match fakeram* $master]} {
-    return SRAM
+# A hold buffer sits on a run of buffers between a driver and its loads, so each run is followed
+# back to its driver and on to the pins that it feeds. Logic between registers is not crossed:
+# a run driven by a gate counts as launched by the top's logic.
+proc buffer_inst {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] && ![string match clk* [$inst getName]]}]
+}
+
+proc owner {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return [expr {[$master getName] eq "bf_lane" ? "partition" : "SRAM"}]
   }
   return top
+}
+
+proc run_start {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return port
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return undriven
+    }
+    if {![buffer_inst [$driver getInst]]} {
+      return [owner $driver]
+    }
+    set inst [$driver getInst]
+  }
+}
+
+proc run_ends {inst} {
+  set ends {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    set net [[$current findITerm Y] getNet]
+    if {[llength [$net getBTerms]]} {
+      lappend ends {port data}
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[buffer_inst $load]} {
+        lappend queue $load
+      } else {
+        set pin [[$iterm getMTerm] getName]
+        lappend ends [list [owner $iterm] [expr {$pin eq "SI" ? "chain" : "data"}]]
+      }
+    }
+  }
+  return [lsort -unique $ends]
 }
 
 # GROUPS
 set block [ord::get_db_block]
 set counts [dict create]
-set missing 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {(^|/)hold\d+$} $name]} continue
   if {![dict exists $stage_of $name]} {
     error "hold_groups: $name is in no repair stage database"
   }
-  set ends [find_timing_paths -path_delay min -through [get_pins $name/A]]
+  set start [run_start $inst]
+  set ends [run_ends $inst]
   if {![llength $ends]} {
-    incr missing
-    set group "no path"
-  } else {
-    set end [lindex $ends 0]
-    set end_pin [get_property $end endpoint]
-    set end_name [get_full_name $end_pin]
-    set kind [expr {[string match */SI $end_name] || [string match scan_out* $end_name] ? "chain" : "data"}]
-    set start [owner [get_property $end startpoint]]
-    set group "$start to [owner $end_pin], $kind"
+    error "hold_groups: $name feeds no pin"
   }
-  dict incr counts [list [dict get $stage_of $name] $group]
+  lassign [lindex $ends 0] end kind
+  if {[llength $ends] > 1} {
+    set end "[join [lsort -unique [lmap item $ends {lindex $item 0}]] {, }]"
+  }
+  dict incr counts [list [dict get $stage_of $name] "$start to $end, $kind"]
 }
 
 set out [open $::env(HOLD_GROUPS_OUT) w]
@@ -74,4 +111,4 @@ foreach key [lsort [dict keys $counts]] {
   puts $out [format "%s\t%s\t%d" $stage $group [dict get $counts $key]]
 }
 close $out
-puts "hold_groups: [dict size $stage_of] hold buffers dated, $missing without a hold path"
+puts "hold_groups: [dict size $stage_of] hold buffers dated"
