@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 NEAR_PS = 50.0              # endpoints that sign-off reads within this of zero
+REPAIR_PS = 30.0            # endpoints that the judged read puts within this of zero
 LEAST_MATCHED = 0.95        # share of sign-off's endpoints that a read must also time
 
 
@@ -49,6 +50,7 @@ def compare(label, estimate_path, signoff_path, prefix=""):
         raise Failure(f"{label}: {len(common)} endpoints match of {len(signoff)} in {signoff_path}")
     differences = [estimate[pin] - signoff[pin] for pin in common]
     near = [estimate[pin] - signoff[pin] for pin in common if signoff[pin] < NEAR_PS]
+    repaired = [estimate[pin] - signoff[pin] for pin in common if estimate[pin] < REPAIR_PS]
     worst_pin = max(common, key=lambda pin: estimate[pin] - signoff[pin])
     row = {
         "label": label,
@@ -59,6 +61,8 @@ def compare(label, estimate_path, signoff_path, prefix=""):
         "near": len(near),
         "near_worst": max(near) if near else float("nan"),
         "near_p99": percentile(near, 0.99) if near else float("nan"),
+        "repaired": len(repaired),
+        "repaired_worst": max(repaired) if repaired else float("nan"),
         "worst_pin": worst_pin,
         "worst_estimate": estimate[worst_pin],
         "worst_signoff": signoff[worst_pin],
@@ -68,10 +72,11 @@ def compare(label, estimate_path, signoff_path, prefix=""):
 
 def table(rows):
     header = ("Read", "Endpoints", "Worst", "99th pct", "Median",
-              f"Under {NEAR_PS:.0f} ps", "Worst there", "99th pct there")
+              f"Under {NEAR_PS:.0f} ps", "Worst there", "99th pct there",
+              f"Read under {REPAIR_PS:.0f} ps", "Worst there")
     lines = [[row["label"], str(row["endpoints"]), f"{row['worst']:+.1f}", f"{row['p99']:+.1f}",
               f"{row['median']:+.1f}", str(row["near"]), f"{row['near_worst']:+.1f}",
-              f"{row['near_p99']:+.1f}"] for row in rows]
+              f"{row['near_p99']:+.1f}", str(row["repaired"]), f"{row['repaired_worst']:+.1f}"] for row in rows]
     widths = [max(len(header[column]), *(len(line[column]) for line in lines)) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     text = [rule, "  ".join(title.ljust(width) for title, width in zip(header, widths)), rule]
