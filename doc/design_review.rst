@@ -185,3 +185,33 @@ The routed design was checked against the plan once both levels signed off, by f
      - After the tree is built, each group of registers on a branch net gets a leaf buffer of its own beside it, and a relay buffer halfway along each half of the H's centre run cuts every run of the H to about 52 um (``flow/pinedale_bf/clock_tree.tcl``).
      - ``make check-flat`` (runs/r24: 63.4 ps at SS, 55.3 ps at FF)
 
+   * - T15
+     - The repair stages' hold margins (15 ps at the tree and at global route, 30 ps for shift, 8 ps in the lane's ECO and 25 ps in the top's) were set without measuring how far each stage's parasitics sit from sign-off's. In r24 they cost 9,483 hold buffers, 1,111 in each partition and 5,039 at the top. 1,026 of the lane's and 2,716 of the top's sat on scan chain hops, nearly all within one clock leaf, where a hop reads 20 to 30 ps of hold at FF, and the routed design ended with 14 to 21 ps of hold at FF in every mode.
+     - medium
+     - ``make hold-correlation`` compares every stage's hold read with sign-off's, endpoint by endpoint, and each margin is set from that table (doc/constraints.rst, "Repair margins").
+     - runs/r25_release.rst (r25: 47 hold buffers in a partition and 506 at the top)
+   * - T16
+     - In shift OpenSTA passes no clock edge through an ASAP7 ICG whose SE is held at 1, because of a condition on the cell's falling output arc. Every flow read in shift, and the shift read of ``check-flat``, left the registers behind ``bf_clock_gate`` untimed (2,148 of the lane's 3,668 in r24's tree stage), and only sign-off timed them.
+     - medium
+     - The flow and the project's own reads take a copy of the cell library without that condition, as sign-off reads it (``flow/scripts/liberty.tcl``).
+     - the flow's shift read times the same 7,511 endpoints of the lane as sign-off's (``make hold-correlation``)
+   * - T17
+     - The chains followed each tree depth first, so a hop between two leaves could be captured later than it was launched. In the lane's core chain of r24 one hop was captured 28.4 ps late at SS on the tree's estimate.
+     - low
+     - Each chain runs from the latest arrival bin of 10 ps to the earliest, sweeping each bin along x, so that a hop between leaves is captured earlier than it is launched or within one bin (``flow/scripts/scan_tree.tcl``). The worst hop of that chain is captured 6.9 ps late.
+     - the tree stage's shift repair (r25: 2 hold buffers in the lane and 11 at the top)
+   * - T18
+     - ``scan_clk`` had no bound in the clock plan, and r24's flat read gives it 100.5 ps of skew at SS over all 18,349 registers. In shift both root muxes of a partition pass ``scan_clk``, and the rx tree below its mux is 56 ps shallower than the core tree at SS.
+     - low
+     - A chain of delay buffers ahead of the rx mux's scan input brings the rx registers to the core registers in shift (``flow/bf_lane/clock_tree.tcl``). The clock plan holds ``scan_clk`` to 100 ps of skew, measured flat by ``check-flat`` in shift, with a bad case of its own.
+     - ``make check-flat`` (r25: 117.5 ps at SS, missed, with the SRAMs' early clock of T19 as the earliest arrival; open)
+   * - T19
+     - Grouped by driver and load, r24's tree stage put 489 func hold buffers on lane outputs into the top's registers, 277 on SRAM inputs and 606 on runs between the top's own cells. Each SRAM took its clock with its nearest leaf's registers, so every SRAM input missed the macro's 50 ps hold by up to 30 ps at FF before repair. The lane outputs follow the balance chain, which sizes in steps of 32 ps at SS: r24's chain of four set the top's registers 13 ps after the partitions' mean.
+     - medium
+     - Each SRAM takes its clock two tree levels above its leaf's feed, about 70 ps earlier at SS, which the inputs' setup slack of at least 154 ps at the tree stage allows (``flow/pinedale_bf/clock_tree.tcl``). The balance chain's step is unchanged and stays open.
+     - ``make hold-groups`` (r25: no buffer on SRAM inputs, 471 of the top's 506 on lane outputs, with the chain again at four)
+   * - T20
+     - The hand-off LEF abstracts blocked only the occupied area, which left strips along the outline open to a chip router (1.3 um along the top's east and north edges), and the Liberty views listed ``VDD`` and ``VSS`` as plain input pins.
+     - low
+     - Every abstract blocks its whole outline on each routing layer that it uses, with the layer's spacing kept free around every pin shape (``flow/scripts/abstract_obs.py``), and every view declares its supplies as pg_pins with the corner's voltage.
+     - the pin check of ``make handoff`` and its bad case in ``make handoff-bad``

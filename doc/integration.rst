@@ -5,7 +5,7 @@ PINEDALE-BF is delivered to the chip as one hard block, ``pinedale_bf``. It hold
 
 The views are built by ``make -j 2 handoff`` from the signed-off databases and the sign-off run folders, into ``build/handoff/pinedale_bf`` and ``build/handoff/bf_lane``, and each folder has a ``MANIFEST.tsv`` with the size and SHA-256 of every file. The target stops if a database, GDS or lane view is not the one that its level's sign-off judged. Each figure below names the run that made it, and each is given once, so that a later run can refresh it in one place. The layout is under Outline and Supplies, the clock insertion under Clocks, the scan chains under Scan, and every other result under Figures.
 
-The figures come from r24 on commit b5e47d9 (runs/r24_signoff.rst), one ``make signoff`` from a clean checkout, in which both levels give SIGNOFF PASS and pass ``signoff run --release``, and every project check passes. Its floorplans, power grids and placements are byte-identical to those of the earlier clean runs r21 and r22, and its partition to theirs throughout.
+The figures come from r24 on commit b5e47d9 (runs/r24_signoff.rst), release 1.1, one ``make signoff`` from a clean checkout, in which both levels give SIGNOFF PASS and pass ``signoff run --release``, and every project check passes. Its floorplans, power grids and placements are byte-identical to those of the earlier clean runs r21 and r22, and its partition to theirs throughout. The whole-outline blockage of the LEF abstracts and the supply pg_pins of the Liberty views, described below, come with the flow of eebfd07 (run r25), which is not yet released.
 
 Outline and placement
 ---------------------
@@ -335,7 +335,7 @@ The longest chain takes 2,851 shifts, 28.5 us at 10 ns. Only shift is timed. Cap
 Keep-outs
 ---------
 
-The LEF abstract blocks M1 to M9 over the block, so the chip must not route across it, and it reaches the pins from outside the south and west edges. In the abstract of r24, as in r14 and r23, the blockage is drawn over the occupied area only, from the origin to 447.552 x 113.423 um, which leaves 1.296 um along the east edge and 1.327 um along the north edge open in the abstract. We advise the chip to treat the whole outline as blocked. Inside the block, the SRAMs have halos of 2.16 um and the partitions of 0.54 um.
+The LEF abstract blocks M1 to M9 over the whole outline, so the chip must not route across it, and it reaches the pins from outside the south and west edges. Around every pin shape, the supply straps included, each layer's minimum spacing is left free, and each blockage carries ``DESIGNRULEWIDTH`` at the layer's minimum width, so that a router keeps only that spacing from it. ``make handoff`` checks that no part of the outline is open on any layer, and that no blockage lies within that spacing of a pin. Inside the block, the SRAMs have halos of 2.16 um and the partitions of 0.54 um.
 
 Views
 -----
@@ -374,6 +374,7 @@ The Liberty views of both levels are written one session a corner by the procs i
 * Each clock-to-output arc is followed by an early twin, the same table less the spread between the latest and the earliest arrival at that pin. The level above takes the twin for hold and the first arc for setup. The twin is marked ``sdf_cond : "early"`` only to keep the two apart, because OpenSTA gives two arcs of the same pins, type and condition the first one's tables.
 * The setup and hold checks at the inputs carry the level's own derates, as tables over the slew at the pin from 0 to 400 ps. These are 5% on every cell and net, and at the top 10% on the SRAMs' cells.
 * The clock pins carry fixed slews. The lane's are the top's clock slews as measured on the r14 top. On the r24 top the partitions' clock pins see up to 1.7 ps more at SS (``core_clk`` 16.7 against 15 ps, the larger of rise and fall) and up to 1.4 ps more at FF and TT. The top's are the slews that its SDC's driving cell, ``BUFx4_ASAP7_75t_R``, gives at each clock port of the routed top (16.4 ps at ``core_clk`` and 27.2 ps at ``rx_clk{k}`` at SS, measured on a routed top before r22). r24 gives the same at ``core_clk`` and ``scan_clk`` and up to 1.3 ps more at ``rx_clk{k}`` (28.5 ps at SS).
+* ``VDD`` and ``VSS`` are pg_pins at the corner's voltage from the cell libraries (0.63 V at SS, 0.77 V at FF and 0.70 V at TT), and every signal pin is related to them.
 * The arcs of a pin against its clocks are listed in order of clock name and then edge. ``write_timing_model`` orders them by where the clock edges lie in memory, so a change elsewhere in the session can rewrite a view that times the same.
 
 On the signed-off top of r24, every register-to-register row among the 20 worst partition pins of each mode, hold at SS and FF and setup at SS, read within 1.6 ps of flat timing on these views (``make boundary``), as within 1.0 ps on the top of r23 and 0.7 ps on the top of r14 (r16). The lane's clock slews are still those measured on the r14 top, and flat timing of both levels is the check that covers them.
@@ -403,7 +404,7 @@ Known weaknesses
 * The bench does not reach the 64-cycle hunt timeout of the lane alignment.
 * The DRC deck runs on a sample of the die's windows, and markers of the rules that stock blocks break too are not judged. ASAP7 has no LVS deck, so sign-off traces the GDS's metal and vias to the cells' pins and extracts no device, and at the top each partition is traced to its pins only. The figures are under Figures.
 * In a flat read of the block with its partitions, the top SDC's bound on ``u_lane*/rst_n`` names hierarchical pins, which sta ignores with a warning. The project's flat reads (``scripts/flat_read.tcl``) put the same bound on the partitions' first reset synchronizer stages instead.
-* The top's Liberty views list ``VDD`` and ``VSS`` as plain input pins, not as supply pins, and give the cell area of the top's own cells, not the outline.
+* The top's Liberty views give the cell area of the top's own cells, not the outline.
 
 Figures
 -------

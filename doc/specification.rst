@@ -371,17 +371,17 @@ Static IR drop is shared as 1% in each partition and 2% at the top, against 3% p
 Size plan
 ---------
 
-The plan gave each partition 23,000 placed cells and the top's own logic 17,000, 109,000 in all. The routed design of r24 holds 21,068 in a partition and 27,054 at the top, 111,326 in all. Cells are counted as sign-off counts them: every standard cell of the routed database, fill, well taps and decap left out (there is no decap). The partitions and the SRAMs are macros and are not cells of the top. The tables below correct the plan with the cells by kind.
+The plan gave each partition 23,000 placed cells and the top's own logic 17,000, 109,000 in all. The routed design of r25 holds 20,002 in a partition and 22,477 at the top, 102,485 in all (r24: 21,068, 27,054 and 111,326). Cells are counted as sign-off counts them: every standard cell of the routed database, fill, well taps and decap left out (there is no decap). The partitions and the SRAMs are macros and are not cells of the top. The tables below correct the plan with the cells by kind.
 
 * Each cell is of exactly one kind. Synthesis keeps every module, so a cell of the netlist carries its instance path, and its module comes from the RTL. Flops, clock gates and clock muxes are counted apart from the logic of their modules.
-* A cell added by the flow is dated by the first stage database that holds it, and its name gives the step. Hold buffers are func or shift by their stage. In r24 each stage's count of hold buffers equals the count in its log.
+* A cell added by the flow is dated by the first stage database that holds it, and its name gives the step. Hold buffers are func or shift by their stage. In r25 each stage's count of hold buffers equals the count in its log.
 * Timing-driven global placement leaves buffers of its own (425 in the lane and 1,217 at the top in r24). Setup repair found no violation at any stage and added no cell.
 
-In r24 the partition is 8% under its plan, and its scan flops take 43% of its cell area. The top is 10,054 cells over its plan: 5,039 hold buffers (1,449 in func and 3,590 in shift, of which the shift stage of the tree inserted 3,578), 1,723 port and repair buffers, 477 clock cells, and 2,815 cells of RTL logic and flops beyond the planned 17,000. Stitching the chains along the clock trees took the hold buffers from 6,401 at the top and 2,621 in a partition (r11, r14) to 4,569 and 1,111 (r23). In r24 the top's registers take their clock about 37 ps later than in r23, and about 15 ps later against the partitions' registers, which brings the two into step (runs/r24_signoff.rst). The top holds 470 more hold buffers than in r23, 345 of them in func.
+In r25 the partition is 13% under its plan. The top is 5,477 cells over its plan, against 10,054 in r24: its hold buffers fell from 5,039 to 506 once the repair margins were set from their correlation with sign-off, the chains followed the clock's arrival and the SRAMs took an earlier clock (runs/r25_release.rst). Of the 506, 471 sit on lane outputs into the top's registers, which the balance chain's step leaves 14.6 ps late.
 
 .. cell-table start, written by scripts/cell_kinds.py
 
-Placed cells in the lane and the top of runs/r24, as ``make cell-table`` counts them from each level's routed database (``final.odb``, sha256 3408b6d0f299 and 1d4bc1a3813a). Area is the cells' footprint in um2.
+Placed cells in runs/r25, on the flow of commit eebfd07, as ``make cell-table`` counts them from each level's routed database (``final.odb``, sha256 9c4b28e01438 and dec72b686ff3). Area is the cells' footprint in um2.
 
 .. list-table::
    :header-rows: 1
@@ -399,21 +399,21 @@ Placed cells in the lane and the top of runs/r24, as ``make cell-table`` counts 
      - 3,674
      - 18,346
    * - clock cells
-     - 677
-     - 477
-     - 3,185
+     - 679
+     - 466
+     - 3,182
    * - port and repair buffers
-     - 762
-     - 1,723
-     - 4,771
+     - 758
+     - 1,690
+     - 4,722
    * - hold buffers
-     - 1,111
-     - 5,039
-     - 9,483
+     - 47
+     - 506
+     - 694
    * - **placed cells**
-     - **21,068**
-     - **27,054**
-     - **111,326**
+     - **20,002**
+     - **22,477**
+     - **102,485**
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +541,7 @@ Placed cells in the lane and the top of runs/r24, as ``make cell-table`` counts 
      - 14,850
      - 1,464.8
      - 16,141
-     - 1,621.6
+     - 1,621.5
    * - scan flops
      - 3,668
      - 1,337.0
@@ -565,13 +565,13 @@ Placed cells in the lane and the top of runs/r24, as ``make cell-table`` counts 
    * - clock tree buffers
      - 411
      - 95.9
-     - 292
-     - 68.1
+     - 289
+     - 67.4
    * - clock tree dummy loads
      - 231
      - 16.4
-     - 151
-     - 27.7
+     - 143
+     - 28.4
    * - clock trunk buffers
      - 0
      - 0.0
@@ -588,8 +588,8 @@ Placed cells in the lane and the top of runs/r24, as ``make cell-table`` counts 
      - 4
      - 0.4
    * - delay chain, shift (scan_delay)
-     - 0
-     - 0.0
+     - 2
+     - 0.2
      - 4
      - 0.4
    * - SRAM clock buffers
@@ -610,38 +610,38 @@ Placed cells in the lane and the top of runs/r24, as ``make cell-table`` counts 
    * - buffers of timing-driven placement
      - 425
      - 36.7
-     - 1,217
-     - 101.8
+     - 1,212
+     - 101.7
    * - electrical repair buffers
-     - 87
-     - 35.8
-     - 154
-     - 44.2
+     - 83
+     - 35.4
+     - 126
+     - 40.9
    * - setup repair buffers
      - 0
      - 0.0
      - 0
      - 0.0
    * - hold buffers, func
-     - 55
-     - 4.0
-     - 1,449
-     - 105.6
+     - 45
+     - 3.3
+     - 495
+     - 36.1
    * - hold buffers, shift
-     - 1,056
-     - 77.0
-     - 3,590
-     - 261.7
+     - 2
+     - 0.1
+     - 11
+     - 0.8
    * - **placed cells**
-     - **21,068**
-     - **3,094.0**
-     - **27,054**
-     - **3,602.1**
+     - **20,002**
+     - **3,016.2**
+     - **22,477**
+     - **3,268.3**
    * - not counted: fill
-     - 87,419
-     - 2,446.7
-     - 681,618
-     - 19,748.7
+     - 89,998
+     - 2,524.5
+     - 692,869
+     - 20,082.5
    * - not counted: well taps
      - 790
      - 23.0

@@ -8,29 +8,41 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Both levels give SIGNOFF PASS in one `make -j 2 signoff SIGNOFF_RECORD=--record` run from a clean checkout, and every own check passes on it, so the design is signed off as a whole. The run of record is r24 on commit b5e47d9 ([runs/r24_signoff.rst](runs/r24_signoff.rst)): a fresh clone on an empty build folder, 1 h 57 min without a stop, exit status 0. `signoff run --release` passes at both levels on its build. Later commits change documents and run records, the kind names of `scripts/cell_kinds.py` (which counts the new relay buffers with the H), and the listing filter of `flow/pinedale_bf/grt.tcl`, whose stage, run again on r24's input, gave a byte-identical database. Release 1.1 is made on r24. The RTL is frozen at `BEAMS` = 2, with one change after the freeze, the response to an invalid sync header while a lane is locked (doc/specification.rst, "RTL freeze").
+Release 1.1 (run r24 on commit b5e47d9, [runs/r24_signoff.rst](runs/r24_signoff.rst)) is the signed-off release: both levels give SIGNOFF PASS in one `make -j 2 signoff SIGNOFF_RECORD=--record` run from a clean checkout, and every own check passes on it. The latest run is r25 on commit eebfd07 ([runs/r25_release.rst](runs/r25_release.rst)), a fresh clone on an empty build folder, 2 h 52 min to the top's sign-off verdict without a stop. Both levels give SIGNOFF PASS there, with 47 hold buffers in a partition and 506 at the top against 1,111 and 5,039 in r24. One own check misses: `check-flat` reads 117.5 ps of flat `scan_clk` skew at SS against the 100 ps that the clock plan now gives it, so `make signoff` cannot end with status 0, r25 is not signed off as a whole, and release 1.2 is not made. The miss stands in `signoff/pending`. Later commits change documents, run records and report scripts (`make hold-groups` and `make hold-correlation`), which the flow does not run. The RTL is frozen at `BEAMS` = 2, with one change after the freeze, the response to an invalid sync header while a lane is locked (doc/specification.rst, "RTL freeze").
 
 | Item | State |
 |---|---|
-| Specification, interface, review table | written; findings T1 to T14 from the implementation are in the review table |
+| Specification, interface, review table | written; findings T1 to T20 from the implementation are in the review table |
 | RTL, both levels, `BEAMS` = 2 | frozen, with the invalid header change; CI runs coverage |
 | Reference model and bench (12 runs), extra benches of the lane | pass at both levels; lines 100%, branches 99.7% (top) and 98.3% (lane); mutants 27/30 and 16/20 (top), 30/30 and 20/20 with the extra benches, 28/30 and 17/20 by its own bench (lane) |
-| Lane rate and skew deliverable | passes on RTL: lanes at -100, 0, +50 and +100 ppm, up to 12 blocks of skew, 41,216 outputs a run bit-exact, 0 slips (`make bench-lane-rate`, runs/r15); sign-off's gate simulation of r24 passes the ppm runs, with their injected header errors, on the synthesized and the routed netlists (114,919 core cycles and 64,256 or 68,544 outputs bit-exact a run, four seeds each), and the per-lane monitor with its slip count does not run there |
-| Gray bus report on the placed partitions | every bus of the four placed partitions passes at SS and FF on r24 (`make gray-report`, runs/r24_signoff.rst) |
-| `bf_lane` to GDS, views for the top | SIGNOFF PASS and release PASS (r24); fixed outline of 93.744 x 62.910 um, chains along the clock trees, views with early arcs for hold, written through the same procs as the top's |
-| `pinedale_bf` to GDS, whole sign-off | SIGNOFF PASS and release PASS (r24); bump-fed power grid, clock leaves within 30 um, every register on a leaf, relays in the H, chains along the tree, a full global route after repair and a full detailed route in each ECO |
-| Own checks: scan shift, four-state reset, Gray buses, targets, flat timing | each seen failing on its bad input; all pass on r24, the flat `core_clk` skew at 63.4 ps at SS against 100 |
-| Hand-off views (`make handoff`) | `make -j 3 handoff` builds every view of both levels from r24 (37 minutes, the top's three Liberty views most of it), with the lane's and the top's Liberty written by the same procs; pin order tables in `doc/` from r24, the same as from r23 |
-| Release 1.1 | run r24: `signoff run --release` gives SIGNOFF PASS at both levels; tag `v1.1` on the commit that first records r24 in this README (release 1.0, tag `v1.0` on 220d152, run r23, had the flat skew open) |
+| Lane rate and skew deliverable | passes on RTL: lanes at -100, 0, +50 and +100 ppm, up to 12 blocks of skew, 41,216 outputs a run bit-exact, 0 slips (`make bench-lane-rate`, runs/r15); sign-off's gate simulation of r25 passes the ppm runs, with their injected header errors, on the synthesized and the routed netlists, and the per-lane monitor with its slip count does not run there |
+| Gray bus report on the placed partitions | every bus of the four placed partitions passes at SS and FF on r24 (`make gray-report`, runs/r24_signoff.rst); not run on r25 |
+| `bf_lane` to GDS, views for the top | SIGNOFF PASS (r25); fixed outline of 93.744 x 62.910 um, chains along the clock trees by arrival bin, `scan_clk` balanced between the two trees, 47 hold buffers, views with early arcs for hold, supply pins as pg_pins and the whole outline blocked in the LEF |
+| `pinedale_bf` to GDS, whole sign-off | SIGNOFF PASS (r25); bump-fed power grid, clock leaves within 30 um, every register on a leaf, relays in the H, SRAMs clocked two tree levels early, chains along the tree by arrival bin, 506 hold buffers, a full global route after repair and a full detailed route in each ECO |
+| Repair margins | set from each stage's measured hold correlation with sign-off on r24's databases (`make hold-correlation`, doc/constraints.rst) |
+| Own checks: scan shift, four-state reset, Gray buses, targets, flat timing | each seen failing on its bad input; on r25 all pass but `check-flat` in shift at SS, whose flat `scan_clk` skew reads 117.5 ps against 100 (the flat `core_clk` skew reads 96.9 ps at SS, within its 100) |
+| Hand-off views (`make handoff`) | `make -j 3 handoff` builds every view of both levels, with the whole outline blocked in each LEF and the supplies as pg_pins in each Liberty view (37 minutes on r24); its run on r25, and `make release` on r25, had not finished when this work landed, and doc/integration.rst keeps r24's figures |
+
+## Releases
+
+| Release | Flow commit | Run | Sign-off state |
+|---|---|---|---|
+| 1.0 | 220d152 | r23 | SIGNOFF PASS at both levels; the flat `core_clk` skew missed (102.4 ps at SS against 100) |
+| 1.1 | b5e47d9 | r24 | SIGNOFF PASS at both levels, release PASS, every own check passes |
+| 1.2 | not made | r25 on eebfd07 | SIGNOFF PASS at both levels; `check-flat` misses the flat `scan_clk` skew (117.5 ps at SS against 100) |
+
+r24 and r25 each ran on a clean checkout of their flow commit, and r23 carried r22's build on at 220d152. The run record, figures and notes that name a release come in the commits after it, which change no input of the flow.
 
 Open items:
 
 - The per-lane monitor with its fills and slip count runs on RTL only (r15).
 - Mutants of the top's draw survive its bench, 3 of 30 and 4 of 20 (doc/verification.rst gives the reasons).
-- The top's cell count is 10,054 over its plan of 17,000, mostly hold buffers for shift (doc/specification.rst, "Size plan"); the block holds 111,326 placed cells against about 109,000.
-- The relays put the partitions' clock pins at 241 to 252 ps at SS, against the plan's budget of 250 ps for the trunk and H (the whole insertion, 526.8 ps, is within its 590 ps limit). The H's east arm still runs over M6 above its row through the crowded band over lanes 2 and 3, so those lanes take their clock about 10 ps after lanes 0 and 1.
-- The balance stage (`flow/pinedale_bf/balance.tcl`) sizes the delay chain ahead of the top's register tree on placement estimates, in steps of one buffer (32 ps at SS). In r24 the chain of four puts the top's registers in step with the partitions', but a change that moves the estimate across half a step shifts the top's whole range by about 32 ps against the partitions'. With r24's arrivals that would give a flat skew of about 81 ps (one buffer more) or 93 ps (one fewer), an estimate that no run has checked.
-- The lane's views take the clock slews measured on the r14 top. On the r24 top the partitions' clock pins see up to 1.7 ps more (the larger of rise and fall at SS: `core_clk` 16.7 against 15, `rx_clk` 28.5 against 27, `scan_clk` 13.7 against 13 ps; at FF and TT up to 1.4 ps more), which moves the views' arcs by a fraction of that. The top's views take port slews measured before r22, which r24 gives again at `core_clk` and `scan_clk` and up to 1.3 ps higher at `rx_clk{k}` (28.5 against 27.2 ps at SS). Changing the lane's values rebuilds the top, so they wait for its next rebuild.
+- Flat `scan_clk` skew (r25): 117.5 ps at SS against the 100 ps that the clock plan now gives it, 65.6 ps for `core_clk` at FF and 96.9 ps at SS against 100. In each lane the delay chain ahead of the rx mux brought the rx tree to the core tree in shift, as planned, but the SRAMs now take their clock two tree levels early for their 50 ps input hold, about 70 ps at SS, and their clock pins are the earliest of either domain. Taking them one level higher only, or counting the SRAMs' own early clock apart from the registers' skew in the plan, is the next step, and needs a new run of the top.
+- The balance stage (`flow/pinedale_bf/balance.tcl`) still sizes the delay chain ahead of the top's register tree in steps of one buffer (32 ps at SS). In r25 the chain of four sets the top's registers 14.6 ps after the partitions' mean, and lane outputs into the top's registers take 471 of the top's 506 hold buffers. A finer step, or a lead of the top's registers in func as in shift, is not made.
+- The top holds 22,477 cells against its plan of 17,000 (doc/specification.rst, "Size plan"), and the block 102,485 in all against about 109,000. `BEAMS` = 2 stays the nearest.
+- The relays put the partitions' clock pins at 241 to 252 ps at SS in r24, against the plan's budget of 250 ps for the trunk and H (the whole insertion is within its 590 ps limit). The H's east arm still runs over M6 above its row through the crowded band over lanes 2 and 3, so those lanes take their clock about 10 ps after lanes 0 and 1.
+- The views' clock slews are those of r24's routed top (`make clock-slews`). r25's top differs by at most 0.2 ps at any pin or port and corner, so one more pass would move them by that much.
+- r25's flat read in shift at FF, the checks' bad cases, `make release`, `make handoff`, `make gray-report` and `make boundary` had not finished or were not run on r25 when this work landed. The notes in doc/integration.rst keep r24's figures.
 
 ## Targets and results
 
@@ -59,11 +71,25 @@ Every figure comes from r24 (commit b5e47d9), from its sign-off reports (`runs/s
 | DRC, LVS | no error | 0 DRC, LVS pass | 0 DRC, LVS pass |
 | Placed cells | 23,000 lane, 17,000 top, 109,000 in all | 21,068 | 27,054 own, 111,326 in all with four lanes |
 
+The hold-buffer work of r25 (commit eebfd07), against r24, from the recorded sign-off runs and `make cell-table`:
+
+| Figure | Target | `bf_lane` r24, r25 | `pinedale_bf` r24, r25 |
+|---|---|---|---|
+| Hold buffers | at most 400 lane, 1,500 top | 1,111, 47 | 5,039, 506 |
+| Placed cells | | 21,068, 20,002 | 27,054, 22,477 (111,326 and 102,485 in all) |
+| Cell area | the top's must fall | 3,094.0, 3,016.2 um2 | 3,602.1, 3,268.3 um2 |
+| Power on the workload | the top's must fall | 7.556, 7.461 mW | 58.17, 57.37 mW |
+| Setup slack, func SS | 0 or more | +134.0, +124.2 ps | +59.0, +73.2 ps |
+| Hold slack, func FF and shift FF | 0 or more | +18.6 and +14.2, +8.0 and +8.0 ps | +20.8 and +20.0, +12.1 and +6.6 ps |
+| Flat timing, hold at FF, func and shift | 0 or more | | +18.6 and +20.2, +8.0 and not yet read ps |
+| Flat `core_clk` skew at SS | 100 ps | | 63.4, 96.9 ps |
+| Flat `scan_clk` skew at SS | 100 ps (new) | | 100.5 (r24 rebuilt), 117.5 ps, missed |
+
 The flat `core_clk` skew took three attempts. r22 read 132.8 ps, with the east arm of the H routed under the clock layers (review T13). r23 routed the top again in full after its repair and read 102.4 ps: four of the top's registers hung on branch nets of their tree and took their clock a buffer early, and the H's east arm was 18 ps slower than its west arm. r24 gives those registers leaves of their own and puts a relay halfway along each half of the H's centre run (review T14), and reads 63.4 ps, now the spread of the top's own register tree (463.4 to 526.8 ps).
 
 ## Flow
 
-Each level runs through its own OpenROAD stages in `flow/scripts`: floorplan, power grid, scan flop swap, global placement, chain stitching by location, detailed placement, clock trees with the chains stitched again along each tree, repair, global and detailed route, an ECO stage on the routed database with its extracted parasitics (func, then shift), fill, extraction and GDS. The top routes globally again in full after its repair at global route, and its ECO routes every signal net again on its guides after each repair. The lane then writes one timing view per corner for the top. At the top, `flow/pinedale_bf/clock_tree.tcl` builds the `core_clk` and `scan_clk` trunks and H trees to the partitions, with a relay halfway along each half of each H's centre run, and gives every register that the tree builder hung on a branch net a leaf of its own, and `flow/pinedale_bf/balance.tcl` sizes the delay chain ahead of the top's register tree in each mode. A database is saved after every stage, and a stage is redone when the content of its sources changes (hashes under `build/flow/stamps`), not their dates.
+Each level runs through its own OpenROAD stages in `flow/scripts`: floorplan, power grid, scan flop swap, global placement, chain stitching by location, detailed placement, clock trees with the chains stitched again along each tree, repair, global and detailed route, an ECO stage on the routed database with its extracted parasitics (func, then shift), fill, extraction and GDS. The top routes globally again in full after its repair at global route, and its ECO routes every signal net again on its guides after each repair. The lane then writes one timing view per corner for the top. At the top, `flow/pinedale_bf/clock_tree.tcl` builds the `core_clk` and `scan_clk` trunks and H trees to the partitions, with a relay halfway along each half of each H's centre run, and gives every register that the tree builder hung on a branch net a leaf of its own, and `flow/pinedale_bf/balance.tcl` sizes the delay chain ahead of the top's register tree in each mode. The top's SRAMs take their clock two tree levels above their nearest leaf, for their 50 ps input hold, and each lane takes `scan_clk` into its rx tree through a delay chain that brings it to the core tree in shift. Chains run from the latest clock arrival bin of 10 ps to the earliest. Every flow read takes the cell library without the ICG's arc condition, as sign-off does, so that the registers behind clock gates are timed in shift. The hold margins of the repair stages are set from their measured correlation with sign-off (doc/constraints.rst, "Repair margins"). A database is saved after every stage, and a stage is redone when the content of its sources changes (hashes under `build/flow/stamps`), not their dates.
 
 ## Running it
 
@@ -76,6 +102,7 @@ The test command, which CI runs through `.ci/run`, is `make -j 2 ci`. It needs t
 | `make -j 2 signoff` | both levels to GDS with the ECO stage, `signoff run` on each (`SIGNOFF_RECORD=--record` adds the figures to `runs/signoff.csv`), then `make checks` on the routed databases |
 | `make release` | `signoff run --release` on both levels, after a recorded `make signoff` |
 | `make checks` | the project's own checks, `check-scan`, `check-xprop`, `check-gray`, `check-targets` and `check-flat`, then each `-bad` target, which runs it on a bad input and expects it to fail |
+| `make hold-correlation`, `make hold-groups`, `make clock-slews` | each repair stage's hold at FF against sign-off's read, endpoint by endpoint (`-bad` feeds it a short and an unreadable read); the hold buffers of each level by stage, driver and load; the top's clock slews at its ports and the partitions' pins, which the views take |
 | `make gray-report`, `make cell-table`, `make boundary` | the Gray buses of the four placed partitions flat at SS and FF, the placed cells of each level by kind (rewrites the size plan in the specification), and the 20 worst boundary paths of each mode on the lane views against flat timing (`boundary-table` prints the table again); each has a `-bad` target |
 | `make bench-lane-rate` | the lane rate and skew deliverable with its per-lane figures and slip count (`-bad` puts one lane past what the FIFOs hold) |
 | `make -j 2 handoff` | the hand-off views of both levels under `build/handoff`: database, GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, plain SDC per mode, pin order, clock insertion and a manifest (`make handoff-doc` writes the pin order tables in `doc/`) |
