@@ -178,9 +178,11 @@ puts "Clock: $branch_leaves leaf buffers added for registers on branch nets"
 # Each SRAM gets a buffer of its own beside its clock pin, driven from the tree a few levels above
 # the net that feeds the nearest leaf buffer. Clocked with that leaf's registers, every SRAM input
 # missed its 50 ps hold by up to 30 ps at FF before repair (r24), and took about 1,000 hold
-# buffers. Two levels higher the SRAM takes its clock about 70 ps earlier at SS, which its inputs'
-# setup slack of at least 154 ps at the tree stage allows. Hung on the leaf net itself, its pin
-# slowed that leaf's clock edge past the 60 ps limit at TT.
+# buffers. Two levels higher the SRAM took its clock about 70 ps earlier at SS (r25), and its pin
+# was then the earliest of either clock domain by up to 39 ps: the flat skew at SS rose to 96.9 ps
+# in func and 117.5 ps in shift, against the clock plan's 100. One level higher, about 35 ps early,
+# keeps the SRAMs within the registers' spread and still takes most of the inputs' hold miss. Hung on
+# the leaf net itself, its pin slowed that leaf's clock edge past the 60 ps limit at TT.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue

@@ -59,7 +59,7 @@ set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_delay_step 32.0             ;# ps, one BUFx4 at SS on the short wire to the next
 set clock_cluster_size 20
 set clock_cluster_diameter 30
-set sram_clock_levels 2                ;# tree levels above the nearest leaf's feed
+set sram_clock_levels 1                ;# tree levels above the nearest leaf's feed (2 in r25: flat skew 117.5 ps)
 
 # Hold margins: the 99th percentile of each estimate's optimism against sign-off at FF, on the
 # endpoints within 50 ps of zero, rounded up (doc/constraints.rst, "Repair margins")
