@@ -7,10 +7,14 @@ set balance_trunk [dict get {func clock_trunk shift scan_trunk} $::env(SIGNOFF_M
 set balance_prefix [dict get {func clock_delay shift scan_delay} $::env(SIGNOFF_MODE)]
 set balance_side [dict get {func -3.0 shift 3.0} $::env(SIGNOFF_MODE)]   ;# um from the mux pin's cell
 
-# In shift the top's registers lead the partitions by about 30 ps. The partitions' outputs into the
-# top's registers were the shift hold misses that remained once the chains followed the tree, and
-# the top's outputs into the partitions have over 50 ps of hold to spare. Shift setup has 600 ps.
-set balance_lead [dict get {func 0.0 shift 30.0} $::env(SIGNOFF_MODE)]   ;# ps
+# The lead of the top's registers over the partitions, at the tree stage's estimate, in each mode.
+# Partition-to-top hold wants it large and the flat skew at SS wants it small. At the tree stage the
+# partition-to-top hold buffers of func and shift were 443 and 0 at leads of -22.6 and 36.6 ps
+# (r25), and 160 and 254 at 5.2 and 37.9 ps (a trial on r25's placement): the same paths are
+# mended in whichever mode comes first. The flat skew at SS, from r25's flat arrivals with the
+# SRAMs one level up, comes to about 91 ps plus the func lead and 54 ps plus the shift lead, against
+# the clock plan's 100. Shift setup has 600 ps to spare.
+set balance_lead [dict get {func -10.0 shift 32.0} $::env(SIGNOFF_MODE)]   ;# ps
 
 proc lane_latency {pin} {
   global macro_libs
@@ -81,9 +85,35 @@ proc chain_sink {} {
   return [lindex $sinks 0]
 }
 
-# Sets the chain to count buffers, adding or taking them at the mux end, and returns the nets
-# whose pins changed.
-proc set_chain {count} {
+# The chain's delay at SS as its masters make it up: a step for each buffer, less the trim for each
+# one of the faster flavour.
+proc chain_delay {} {
+  global block balance_prefix clock_delay_step clock_trim_buffer clock_trim_step
+  set delay 0.0
+  for {set index 0} {[set inst [$block findInst $balance_prefix$index]] ne "NULL"} {incr index} {
+    set delay [expr {$delay + $clock_delay_step}]
+    if {[[$inst getMaster] getName] eq $clock_trim_buffer} {
+      set delay [expr {$delay - $clock_trim_step}]
+    }
+  }
+  return $delay
+}
+
+# The fewest buffers whose delay reaches the one wanted, and how many of them take the faster
+# flavour to come within half a trim step of it: 34 ps steps alone left the lead up to 17 ps off.
+proc chain_make_up {wanted} {
+  global clock_delay_step clock_trim_step
+  if {$wanted <= 0} {
+    return {0 0}
+  }
+  set count [expr {int(ceil($wanted / $clock_delay_step))}]
+  set trim [expr {min($count, round(($count * $clock_delay_step - $wanted) / $clock_trim_step))}]
+  return [list $count $trim]
+}
+
+# Sets the chain to count buffers, adding or taking them at the mux end, makes the last trim of
+# them the faster flavour, and returns the nets whose pins changed.
+proc set_chain {count trim} {
   global block clock_delay_buffer row_height balance_prefix balance_side
   set db [ord::get_db]
   set sink [chain_sink]
@@ -114,6 +144,11 @@ proc set_chain {count} {
     incr length
   }
   $sink connect $feed
-  puts "Clock: $count buffers in the $balance_prefix chain"
+  global clock_trim_buffer
+  for {set index 0} {$index < $count} {incr index} {
+    set master [expr {$index < $count - $trim ? $clock_delay_buffer : $clock_trim_buffer}]
+    [$block findInst $balance_prefix$index] swapMaster [$db findMaster $master]
+  }
+  puts "Clock: $count buffers in the $balance_prefix chain, $trim of them $clock_trim_buffer"
   return [lsort -unique $touched]
 }

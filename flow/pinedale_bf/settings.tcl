@@ -56,7 +56,9 @@ set row_height 0.27
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_R
-set clock_delay_step 32.0             ;# ps, one BUFx4 at SS on the short wire to the next
+set clock_delay_step 34.0             ;# ps, one BUFx4 at SS in the balance chain (33.5 to 35.0 at the tree stage)
+set clock_trim_buffer BUFx4_ASAP7_75t_L
+set clock_trim_step 7.5               ;# ps, what an LVT BUFx4 in that chain saves against the RVT one at SS (26.5 to 27.0)
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set sram_clock_levels 1                ;# tree levels above the nearest leaf's feed (2 in r25: flat skew 117.5 ps)

@@ -13,7 +13,11 @@ set block [ord::get_db_block]
 propagate_clocks
 estimate_parasitics -placement
 set gap [balance_gap]
-set_chain [expr {max(0, [chain_length] + round(($gap - $balance_lead) / $clock_delay_step))}]
+set wanted [expr {[chain_delay] + $gap - $balance_lead}]
+lassign [chain_make_up $wanted] count trim
+set_chain $count $trim
+puts [format "Clock: chain of %.1f ps for %.1f ps wanted, lead %.1f ps" [chain_delay] $wanted \
+  [expr {$balance_lead + $wanted - [chain_delay]}]]
 
 global_connect
 detailed_placement
