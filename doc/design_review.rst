@@ -204,14 +204,19 @@ The routed design was checked against the plan once both levels signed off, by f
      - ``scan_clk`` had no bound in the clock plan, and r24's flat read gives it 100.5 ps of skew at SS over all 18,349 registers. In shift both root muxes of a partition pass ``scan_clk``, and the rx tree below its mux is 56 ps shallower than the core tree at SS.
      - low
      - A chain of delay buffers ahead of the rx mux's scan input brings the rx registers to the core registers in shift (``flow/bf_lane/clock_tree.tcl``). The clock plan holds ``scan_clk`` to 100 ps of skew, measured flat by ``check-flat`` in shift, with a bad case of its own.
-     - ``make check-flat`` (r25: 117.5 ps at SS, missed, with the SRAMs' early clock of T19 as the earliest arrival; open)
+     - ``make check-flat`` (r25: 117.5 ps at SS, missed, with the SRAMs' early clock of T19 as the earliest arrival, T21; r26: 74.7 ps at SS, 52.7 ps at FF)
    * - T19
      - Grouped by driver and load, r24's tree stage put 489 func hold buffers on lane outputs into the top's registers, 277 on SRAM inputs and 606 on runs between the top's own cells. Each SRAM took its clock with its nearest leaf's registers, so every SRAM input missed the macro's 50 ps hold by up to 30 ps at FF before repair. The lane outputs follow the balance chain, which sizes in steps of 32 ps at SS: r24's chain of four set the top's registers 13 ps after the partitions' mean.
      - medium
-     - Each SRAM takes its clock two tree levels above its leaf's feed, about 70 ps earlier at SS, which the inputs' setup slack of at least 154 ps at the tree stage allows (``flow/pinedale_bf/clock_tree.tcl``). The balance chain's step is unchanged and stays open.
-     - ``make hold-groups`` (r25: no buffer on SRAM inputs, 471 of the top's 506 on lane outputs, with the chain again at four)
+     - Each SRAM takes its clock from its own buffer above its leaf's feed, two tree levels up in r25 and one from r26 on (T21), which the inputs' setup slack of at least 154 ps at the tree stage allows (``flow/pinedale_bf/clock_tree.tcl``). The balance chain is trimmed in 7.5 ps steps from r26 on (T21).
+     - ``make hold-groups`` (r25: no buffer on SRAM inputs, 471 of the top's 506 on lane outputs, with the chain again at four; r26: 48 on SRAM inputs and 514 of the top's 709 on lane outputs)
    * - T20
      - The hand-off LEF abstracts blocked only the occupied area, which left strips along the outline open to a chip router (1.3 um along the top's east and north edges), and the Liberty views listed ``VDD`` and ``VSS`` as plain input pins.
      - low
      - Every abstract blocks its whole outline on each routing layer that it uses, with the layer's spacing kept free around every pin shape (``flow/scripts/abstract_obs.py``), and every view declares its supplies as pg_pins with the corner's voltage.
      - the pin check of ``make handoff`` and its bad case in ``make handoff-bad``
+   * - T21
+     - In r25 the SRAMs took their clock two tree levels above their leaf's feed, about 70 ps early at SS, and their clock pins were the earliest of both clock domains by up to 39 ps: the flat skew at SS read 117.5 ps for ``scan_clk`` and 96.9 ps for ``core_clk``, against 100. The balance chain sized in whole buffers of about 34 ps at SS, so the lead of the top's registers over the partitions fell anywhere within 17 ps of the one asked for. Moving the SRAMs one level up alone, on r25's placement, took the shift chain from four buffers to five and the shift lead from 37 to 8 ps at the tree stage's estimate, and the shift repair then put 438 hold buffers on lane outputs into the top's registers (none in r25). Partition-to-top hold wants a large lead and the flat skew a small one, since the top's own tree spreads over about 50 ps and the SRAMs come about 10 ps before its earliest register.
+     - medium
+     - Each SRAM takes its clock one tree level above its leaf's feed (``sram_clock_levels`` 1). The balance chain takes the fewest RVT ``BUFx4`` that reach the delay wanted and makes its last ones LVT, 7.5 ps faster each, until it comes within half a step; the leads are -10 ps in func and 32 ps in shift, where r25's flat arrivals put the flat skew about 15 ps inside 100 (``flow/pinedale_bf/balance.tcl``, ``flow/scripts/clock_balance.tcl``). Tree-stage trials on r25's placement: 984 hold buffers with the SRAMs alone moved, 606 at leads of 5 and 38 ps (flat skew estimated at 96 and 92 ps), 705 at the leads chosen.
+     - ``make check-flat`` and ``make hold-groups`` (r26: flat skew 77.6 ps for ``core_clk`` and 74.7 ps for ``scan_clk`` at SS, 709 hold buffers at the top)

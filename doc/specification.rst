@@ -316,7 +316,7 @@ Floorplan and clocking
 * The top band spans the die north of the partitions. ``bf_align``, the tracker and the coefficient SRAM sit at the centre, the crossbars and adder trees east of centre, and the station SRAMs at the east end, each with its pin edge facing its logic. An east column beside lane 3 carries the output stage down to the beam pins.
 * Partitions route on M1 to M5 with power pins on M5 straps. The top routes on M1 to M7, and M8 and M9 carry power only. The chip feeds the block from bumps on a 40 um pitch per rail.
 * Each partition's die is 93.744 x 62.910 um (5,897 um2), which puts 58% of its core under cells and taps after routing.
-* ``core_clk`` enters mid-south between lanes 1 and 2 and runs up that channel as a trunk, then in a symmetric H to the four partition ``core_clk`` pins at their north-edge centres. The top's own registers are balanced to the partitions' latency. The budget is 250 ps for the trunk and 300 ps inside a partition, against 590 ps of insertion and 100 ps of skew across the whole domain. ``scan_clk`` reaches the partitions' ``scan_clk`` pins through an H of the same shape, so the balance holds in shift too. In shift both root muxes of a partition pass ``scan_clk``, and a delay chain ahead of the rx mux's scan input brings the shallower rx tree to the core tree. Measured flat over every register of the block, like ``core_clk``, ``scan_clk`` is held to 100 ps of skew. Its insertion has no bound, since shift runs at 100 MHz.
+* ``core_clk`` enters mid-south between lanes 1 and 2 and runs up that channel as a trunk, then in a symmetric H to the four partition ``core_clk`` pins at their north-edge centres. The top's own registers are balanced to the partitions' latency by a delay chain ahead of their tree in each mode, sized in buffers of 34 ps and trimmed in steps of 7.5 ps at SS, so that at the tree stage's estimate they take their clock 10 ps after the partitions' mean in func and 32 ps before it in shift. The SRAMs take their clock one tree level above their nearest leaf, about 35 ps early at SS, for their 50 ps input hold. The budget is 250 ps for the trunk and 300 ps inside a partition, against 590 ps of insertion and 100 ps of skew across the whole domain. ``scan_clk`` reaches the partitions' ``scan_clk`` pins through an H of the same shape, so the balance holds in shift too. In shift both root muxes of a partition pass ``scan_clk``, and a delay chain ahead of the rx mux's scan input brings the shallower rx tree to the core tree. Measured flat over every register of the block, like ``core_clk``, ``scan_clk`` is held to 100 ps of skew. Its insertion has no bound, since shift runs at 100 MHz.
 * Each ``rx_clk`` goes straight from its pin into its partition, 350 ps at most to any register and 80 ps of skew. The shallow tree also keeps the 0.30 ns input hold.
 * Scan clock muxes (``bf_clock_mux``) sit at each tree root. One chain per domain: ``scan_in[2k]`` is lane k's rx chain, ``scan_in[2k+1]`` its core chain, and 8 and 9 are the top's. Clock gates are ``bf_clock_gate`` over the kit's ICG with its test enable on ``scan_en``.
 
@@ -371,17 +371,17 @@ Static IR drop is shared as 1% in each partition and 2% at the top, against 3% p
 Size plan
 ---------
 
-The plan gave each partition 23,000 placed cells and the top's own logic 17,000, 109,000 in all. The routed design of r25 holds 20,002 in a partition and 22,477 at the top, 102,485 in all (r24: 21,068, 27,054 and 111,326). Cells are counted as sign-off counts them: every standard cell of the routed database, fill, well taps and decap left out (there is no decap). The partitions and the SRAMs are macros and are not cells of the top. The tables below correct the plan with the cells by kind.
+The plan gave each partition 23,000 placed cells and the top's own logic 17,000, 109,000 in all. The routed design of r26 holds 20,002 in a partition and 22,688 at the top, 102,696 in all (r24: 21,068, 27,054 and 111,326). Cells are counted as sign-off counts them: every standard cell of the routed database, fill, well taps and decap left out (there is no decap). The partitions and the SRAMs are macros and are not cells of the top. The tables below correct the plan with the cells by kind.
 
 * Each cell is of exactly one kind. Synthesis keeps every module, so a cell of the netlist carries its instance path, and its module comes from the RTL. Flops, clock gates and clock muxes are counted apart from the logic of their modules.
-* A cell added by the flow is dated by the first stage database that holds it, and its name gives the step. Hold buffers are func or shift by their stage. In r25 each stage's count of hold buffers equals the count in its log.
+* A cell added by the flow is dated by the first stage database that holds it, and its name gives the step. Hold buffers are func or shift by their stage. In r26 each stage's count of hold buffers equals the count in its log (466 and 239 at the tree stage, 1 at global route and 3 in the func ECO at the top).
 * Timing-driven global placement leaves buffers of its own (425 in the lane and 1,217 at the top in r24). Setup repair found no violation at any stage and added no cell.
 
-In r25 the partition is 13% under its plan. The top is 5,477 cells over its plan, against 10,054 in r24: its hold buffers fell from 5,039 to 506 once the repair margins were set from their correlation with sign-off, the chains followed the clock's arrival and the SRAMs took an earlier clock (runs/r25_release.rst). Of the 506, 471 sit on lane outputs into the top's registers, which the balance chain's step leaves 14.6 ps late.
+In r26 the partition is 13% under its plan. The top is 5,688 cells over its plan, against 10,054 in r24: its hold buffers fell from 5,039 to 709 once the repair margins were set from their correlation with sign-off, the chains followed the clock's arrival and the SRAMs took an earlier clock (runs/r25_release.rst, runs/r26_release.rst). Of the 709, 514 sit on lane outputs into the top's registers: a larger lead of the top's registers over the partitions would take them, but would widen the flat skew past the clock plan's 100 ps. 48 sit on SRAM inputs and 131 on runs between the top's own cells (22 in r25), a rise that came with the SRAMs' later clock, one tree level early instead of two; those runs were not traced through the logic to their SRAM pins.
 
 .. cell-table start, written by scripts/cell_kinds.py
 
-Placed cells in runs/r25, on the flow of commit eebfd07, as ``make cell-table`` counts them from each level's routed database (``final.odb``, sha256 9c4b28e01438 and dec72b686ff3). Area is the cells' footprint in um2.
+Placed cells in runs/r26, on the flow of commit 32fa101, as ``make cell-table`` counts them from each level's routed database (``final.odb``, sha256 9c4b28e01438 and 41f311efdb68). Area is the cells' footprint in um2.
 
 .. list-table::
    :header-rows: 1
@@ -400,20 +400,20 @@ Placed cells in runs/r25, on the flow of commit eebfd07, as ``make cell-table`` 
      - 18,346
    * - clock cells
      - 679
-     - 466
-     - 3,182
+     - 467
+     - 3,183
    * - port and repair buffers
      - 758
-     - 1,690
-     - 4,722
+     - 1,697
+     - 4,729
    * - hold buffers
      - 47
-     - 506
-     - 694
+     - 709
+     - 897
    * - **placed cells**
      - **20,002**
-     - **22,477**
-     - **102,485**
+     - **22,688**
+     - **102,696**
 
 .. list-table::
    :header-rows: 1
@@ -590,8 +590,8 @@ Placed cells in runs/r25, on the flow of commit eebfd07, as ``make cell-table`` 
    * - delay chain, shift (scan_delay)
      - 2
      - 0.2
-     - 4
-     - 0.4
+     - 5
+     - 0.5
    * - SRAM clock buffers
      - 0
      - 0.0
@@ -615,8 +615,8 @@ Placed cells in runs/r25, on the flow of commit eebfd07, as ``make cell-table`` 
    * - electrical repair buffers
      - 83
      - 35.4
-     - 126
-     - 40.9
+     - 133
+     - 41.3
    * - setup repair buffers
      - 0
      - 0.0
@@ -625,23 +625,23 @@ Placed cells in runs/r25, on the flow of commit eebfd07, as ``make cell-table`` 
    * - hold buffers, func
      - 45
      - 3.3
-     - 495
-     - 36.1
+     - 470
+     - 34.3
    * - hold buffers, shift
      - 2
      - 0.1
-     - 11
-     - 0.8
+     - 239
+     - 17.4
    * - **placed cells**
      - **20,002**
      - **3,016.2**
-     - **22,477**
-     - **3,268.3**
+     - **22,688**
+     - **3,283.5**
    * - not counted: fill
      - 89,998
      - 2,524.5
-     - 692,869
-     - 20,082.5
+     - 692,334
+     - 20,067.3
    * - not counted: well taps
      - 790
      - 23.0

@@ -27,3 +27,4 @@ r22,one make signoff from a clean checkout of e0b7ad5,both,bf_lane and pinedale_
 r23,r22 carried on at 220d152 with a full global route after the top's repair; release runs,both,bf_lane and pinedale_bf sign-off PASS; check-flat missed (core_clk skew 102.4 ps at SS),61.1,0.0,18.8,0,0,3565.6,26573
 r24,one make signoff from a clean checkout of b5e47d9 with the top's tree fixed (leaves for branch registers and relays in the H); release runs,both,bf_lane and pinedale_bf sign-off PASS; every own check passes (flat core_clk skew 63.4 ps at SS),59.0,0.0,20.0,0,0,3602.1,27054
 r25,one make signoff from a clean checkout of eebfd07 with repair margins from the correlation with sign-off and hold fixed at its causes,both,bf_lane and pinedale_bf sign-off PASS; check-flat misses the flat scan_clk skew (117.5 ps at SS against 100),73.2,0.0,6.6,0,0,3268.3,22477
+r26,one make signoff from a clean checkout of 32fa101 with the SRAMs clocked one tree level early and the balance chain trimmed in 7.5 ps steps; release runs,both,bf_lane and pinedale_bf sign-off PASS; every own check passes (flat skew at SS 77.6 ps core_clk and 74.7 ps scan_clk),72.9,0.0,9.0,0,0,3283.5,22688

@@ -16,16 +16,16 @@ bf_lane,timed_endpoints,15026
 bf_lane,wire_length_um,81005.4
 pinedale_bf,bench_input_samples_per_kcycle,12800
 pinedale_bf,bench_release_latency_cycles,20
-pinedale_bf,cell_area_um2,3268.25
+pinedale_bf,cell_area_um2,3283.5
 pinedale_bf,core_area_um2,50364.5
 pinedale_bf,die_area_um2,51505.3
 pinedale_bf,excepted_endpoints,20
 pinedale_bf,exceptions,12
-pinedale_bf,hold_slack_ns,0.006578
+pinedale_bf,hold_slack_ns,0.008999
 pinedale_bf,max_delays_ns,0.8
 pinedale_bf,period_ns,1
-pinedale_bf,power_mw,57.3687
-pinedale_bf,setup_slack_ns,0.07319
+pinedale_bf,power_mw,57.4008
+pinedale_bf,setup_slack_ns,0.072912
 pinedale_bf,synth_cells,21254
 pinedale_bf,timed_endpoints,16080
-pinedale_bf,wire_length_um,210005
+pinedale_bf,wire_length_um,210849
