@@ -5,14 +5,14 @@ PINEDALE-BF is delivered to the chip as one hard block, ``pinedale_bf``. It hold
 
 The views are built by ``make -j 2 handoff`` from the signed-off databases and the sign-off run folders, into ``build/handoff/pinedale_bf`` and ``build/handoff/bf_lane``, and each folder has a ``MANIFEST.tsv`` with the size and SHA-256 of every file. The target stops if a database, GDS or lane view is not the one that its level's sign-off judged. Each figure below names the run that made it, and each is given once, so that a later run can refresh it in one place. The layout is under Outline and Supplies, the clock insertion under Clocks, the scan chains under Scan, and every other result under Figures.
 
-The figures come from r24 on commit b5e47d9 (runs/r24_signoff.rst), release 1.1, one ``make signoff`` from a clean checkout, in which both levels give SIGNOFF PASS and pass ``signoff run --release``, and every project check passes. Its floorplans, power grids and placements are byte-identical to those of the earlier clean runs r21 and r22, and its partition to theirs throughout. The whole-outline blockage of the LEF abstracts and the supply pg_pins of the Liberty views, described below, come with the flow of eebfd07 (run r25), which is not yet released.
+The figures come from r26 on commit 32fa101 (runs/r26_release.rst), release 1.2, one ``make signoff`` from a clean checkout on an empty build folder, in which both levels give SIGNOFF PASS and pass ``signoff run --release``, and every project check passes, unless another run is named. r26's partition is the same as r25's throughout, and its top's floorplan and placement are the same as r25's. Release 1.1 (r24, b5e47d9) had the same outline, pins, supplies and SRAM placement; its LEF abstracts blocked only the occupied area, and its Liberty views gave the supplies as plain pins.
 
 Outline and placement
 ---------------------
 
-The block is a rectangle of 448.848 x 114.750 um (51,505 um2) in r24, with its origin at the south-west corner. The lane inputs, the beam outputs, ``core_clk`` and ``rst_n`` are all on the south edge, which should therefore face the PHY lanes and the channelizer. The scan ports are on the west edge.
+The block is a rectangle of 448.848 x 114.750 um (51,505 um2) in r24 to r26, with its origin at the south-west corner. The lane inputs, the beam outputs, ``core_clk`` and ``rst_n`` are all on the south edge, which should therefore face the PHY lanes and the channelizer. The scan ports are on the west edge.
 
-Inside, the partitions sit in a row along the south edge, all R0, above a strip of 2.16 um that holds the lane input buffers. The top band north of them holds the alignment, tracker and coefficient SRAM at the centre, the crossbars and adder trees east of centre, and the station SRAMs at the east end. The macros are placed as follows, as the floorplan stage placed them in r14 and again, unchanged, in r21 to r24 (``2_floorplan.log``). The partition's outline is fixed in ``flow/bf_lane/settings.tcl``, and the lane of r24 came out at 56.0% utilization within it.
+Inside, the partitions sit in a row along the south edge, all R0, above a strip of 2.16 um that holds the lane input buffers. The top band north of them holds the alignment, tracker and coefficient SRAM at the centre, the crossbars and adder trees east of centre, and the station SRAMs at the east end. The macros are placed as follows, as the floorplan stage placed them in r14 and again, unchanged, in r21 to r26 (``2_floorplan.log``). The partition's outline is fixed in ``flow/bf_lane/settings.tcl``, and the lane of r26 came out at 54.6% utilization within it (56.0% in r24).
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ Inside, the partitions sit in a row along the south edge, all R0, above a strip 
 Pins
 ----
 
-Every signal pin is on the south or the west edge. The order, layer, centre and width of each are in the generated table ``doc/pin_order_pinedale_bf.rst``, which runs west to east along the south edge and then north to south on the west edge. Both tables were written by ``make handoff-doc`` from the databases of r24, the same as from those of r23, and ``make handoff`` checks that they are current. ``doc/pin_order_bf_lane.rst`` gives the same for the partition, for reference only, since its pins are inside the block.
+Every signal pin is on the south or the west edge. The order, layer, centre and width of each are in the generated table ``doc/pin_order_pinedale_bf.rst``, which runs west to east along the south edge and then north to south on the west edge. Both tables were written by ``make handoff-doc`` from the databases of r24, the same as from those of r23, and ``make handoff`` checks that they are current, as it found them for r26. ``doc/pin_order_bf_lane.rst`` gives the same for the partition, for reference only, since its pins are inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +133,7 @@ The chip must place the block so that its bumps land on these positions. At any 
      - 1.6
      - three straps of a column's net, 5.28 um apart, under each bump column, none between the columns
 
-The middle strap of each group lies 1.328 um west of its column's centre, so the whole group stays inside the pad. In r24 (``3_pdn.odb``, the same as in r21 to r23) the ``VDD`` straps are centred at x = 7.816, 13.096 and 18.376 um plus 40k, and the ``VSS`` straps at x = 27.816, 33.096 and 38.376 um plus 40k (k = 0 to 10), 33 a rail. They run the full height of the core, from y = 0.531 to 113.409 um. The 21 M8 straps of each net are centred from y = 2.54 um (``VSS``) and 5.18 um (``VDD``) at 5.28 um. M7 and the layers below keep the pitch of the earlier grid (M7 at 21.6 um for each net), as the specification's power grid section gives them.
+The middle strap of each group lies 1.328 um west of its column's centre, so the whole group stays inside the pad. In r24 (``3_pdn.odb``, the same as in r21 to r23, and with the same supply wires in r26) the ``VDD`` straps are centred at x = 7.816, 13.096 and 18.376 um plus 40k, and the ``VSS`` straps at x = 27.816, 33.096 and 38.376 um plus 40k (k = 0 to 10), 33 a rail. They run the full height of the core, from y = 0.531 to 113.409 um. The 21 M8 straps of each net are centred from y = 2.54 um (``VSS``) and 5.18 um (``VDD``) at 5.28 um. M7 and the layers below keep the pitch of the earlier grid (M7 at 21.6 um for each net), as the specification's power grid section gives them.
 
 The static IR drop is shared out as 2% at the top, 1% in each partition, and 3% summed per rail. Sign-off feeds the top at its bumps, as ``power.sources`` points along the straps of each bump's net under its pad. ``scripts/bump_sources.py`` writes these points into ``signoff/pinedale_bf_bumps.toml`` from the routed DEF, and it must be run again whenever the grid or the die changes. The results are under Figures.
 
@@ -164,7 +164,7 @@ Clocks
 
 The insertion below runs from each clock pin to every register clock pin of the block, partitions included. It is measured by ``flow/scripts/handoff_clocks.tcl`` on the hand-off netlists, SPEF and SDC, with the top read flat with its four partitions, as part of ``make handoff`` (``build/handoff/pinedale_bf/pinedale_bf_clocks.tsv``). Arrivals carry the SDC's 5% derates. Earliest is the least early arrival, mean the average of each register's midpoint between early and late, latest the greatest late arrival, and skew the spread of late arrivals. In shift the measurement releases the case analysis on ``scan_en``, because OpenSTA stops the clock at a clock gate whose test enable is held at 1, and ``test_mode`` still selects ``scan_clk`` at every root.
 
-The table is that of r24 (``make handoff``). The ``core_clk`` skew is within the plan's 100 ps at every corner. ``scan_clk`` has no skew bound of its own in the plan, and shift timing passes flat at both corners.
+The table is that of r26 (``make handoff``). The skew of ``core_clk`` and of ``scan_clk`` is within the plan's 100 ps at every corner, and that of each ``rx_clk{k}`` within 80 ps.
 
 .. list-table::
    :header-rows: 1
@@ -179,66 +179,66 @@ The table is that of r24 (``make handoff``). The ``core_clk`` skew is within the
    * - ``core_clk``
      - SS
      - 15,081
-     - 406.3
-     - 466.0
-     - 526.8
-     - 63.4
+     - 388.2
+     - 451.9
+     - 518.7
+     - 77.6
    * - ``core_clk``
      - TT
      - 15,081
-     - 301.2
-     - 350.3
-     - 400.3
-     - 57.9
+     - 291.1
+     - 337.9
+     - 388.3
+     - 57.6
    * - ``core_clk``
      - FF
      - 15,081
-     - 240.0
-     - 284.1
-     - 327.6
-     - 55.3
+     - 231.3
+     - 272.9
+     - 315.3
+     - 53.1
    * - ``rx_clk{k}``, each
      - SS
      - 817
-     - 173.1
-     - 195.7
-     - 217.4
-     - 16.2
+     - 176.0
+     - 198.5
+     - 220.9
+     - 16.4
    * - ``rx_clk{k}``, each
      - TT
      - 817
-     - 126.7
-     - 141.5
-     - 155.5
-     - 9.3
+     - 128.3
+     - 143.3
+     - 157.4
+     - 9.8
    * - ``rx_clk{k}``, each
      - FF
      - 817
-     - 100.4
-     - 111.4
-     - 123.9
-     - 8.1
+     - 101.3
+     - 112.7
+     - 124.7
+     - 8.3
    * - ``scan_clk``
      - SS
      - 18,349
-     - 491.0
-     - 581.3
-     - 657.2
-     - 99.0
+     - 523.9
+     - 602.2
+     - 666.8
+     - 74.7
    * - ``scan_clk``
      - TT
      - 18,349
-     - 371.6
-     - 438.2
-     - 503.0
-     - 81.8
+     - 401.7
+     - 454.9
+     - 507.7
+     - 53.8
    * - ``scan_clk``
      - FF
      - 18,349
-     - 302.8
-     - 355.4
-     - 412.7
-     - 69.9
+     - 324.0
+     - 369.8
+     - 418.1
+     - 52.7
 
 We suggest that the chip balances ``core_clk`` at the block's pin against the mean insertion. The ``beam_*`` budgets below count from a register near that mean (Port budgets), so a chip register that captures the beams sees that latency on the block's side. The ``rx_clk`` trees are short, because the lane inputs are timed against ``rx_clk{k}`` at the block's pin, and the PHY must launch each lane's data against its own clock. ``scan_clk`` is slow, and only the shift paths between the block and the tester depend on its insertion.
 
@@ -309,7 +309,7 @@ Reset
 Scan
 ----
 
-There are ten chains, one a clock domain, each from ``scan_in[n]`` to ``scan_out[n]``. They shift on ``scan_clk`` with ``test_mode`` = 1, which selects ``scan_clk`` at every clock root, and ``scan_en`` = 1, which selects SI at every scan flop and enables every clock gate. Both levels stitch their chains again at the tree stage, leaf by leaf along each clock tree, which keeps most hops inside one clock leaf and saves hold buffers. The lengths below are those of the tree stage of r21 to r24 (``7_1_cts.log`` of each level). The top's chains follow the tree's leaves in r24 as before, with the four registers that now have leaves of their own.
+There are ten chains, one a clock domain, each from ``scan_in[n]`` to ``scan_out[n]``. They shift on ``scan_clk`` with ``test_mode`` = 1, which selects ``scan_clk`` at every clock root, and ``scan_en`` = 1, which selects SI at every scan flop and enables every clock gate. Both levels stitch their chains again at the tree stage, leaf by leaf along each clock tree, which keeps most hops inside one clock leaf and saves hold buffers. The lengths below are those of the tree stage of r21 to r24 and of r26 (``7_1_cts.log`` of each level). The top's chains follow the tree's leaves, with the registers that have leaves of their own.
 
 .. list-table::
    :header-rows: 1
@@ -373,11 +373,11 @@ The Liberty views of both levels are written one session a corner by the procs i
 * The clock-to-output arcs leave out the SDC's 10 fF output load, which ``write_timing_model`` otherwise keeps in every arc.
 * Each clock-to-output arc is followed by an early twin, the same table less the spread between the latest and the earliest arrival at that pin. The level above takes the twin for hold and the first arc for setup. The twin is marked ``sdf_cond : "early"`` only to keep the two apart, because OpenSTA gives two arcs of the same pins, type and condition the first one's tables.
 * The setup and hold checks at the inputs carry the level's own derates, as tables over the slew at the pin from 0 to 400 ps. These are 5% on every cell and net, and at the top 10% on the SRAMs' cells.
-* The clock pins carry fixed slews. The lane's are the top's clock slews as measured on the r14 top. On the r24 top the partitions' clock pins see up to 1.7 ps more at SS (``core_clk`` 16.7 against 15 ps, the larger of rise and fall) and up to 1.4 ps more at FF and TT. The top's are the slews that its SDC's driving cell, ``BUFx4_ASAP7_75t_R``, gives at each clock port of the routed top (16.4 ps at ``core_clk`` and 27.2 ps at ``rx_clk{k}`` at SS, measured on a routed top before r22). r24 gives the same at ``core_clk`` and ``scan_clk`` and up to 1.3 ps more at ``rx_clk{k}`` (28.5 ps at SS).
+* The clock pins carry fixed slews, the larger of rise and fall, measured by ``make clock-slews`` on r24's routed top. The lane's are those at the partitions' clock pins, the worst of the four (``core_clk`` 16.7 ps, ``rx_clk`` 28.5 ps and ``scan_clk`` 13.7 ps at SS). The top's are those that its SDC's driving cell, ``BUFx4_ASAP7_75t_R``, gives at each clock port (16.4 ps at ``core_clk`` and ``scan_clk`` and 28.5 ps at ``rx_clk{k}`` at SS). r26's top gives the same within 0.2 ps at every pin, port and corner.
 * ``VDD`` and ``VSS`` are pg_pins at the corner's voltage from the cell libraries (0.63 V at SS, 0.77 V at FF and 0.70 V at TT), and every signal pin is related to them.
 * The arcs of a pin against its clocks are listed in order of clock name and then edge. ``write_timing_model`` orders them by where the clock edges lie in memory, so a change elsewhere in the session can rewrite a view that times the same.
 
-On the signed-off top of r24, every register-to-register row among the 20 worst partition pins of each mode, hold at SS and FF and setup at SS, read within 1.6 ps of flat timing on these views (``make boundary``), as within 1.0 ps on the top of r23 and 0.7 ps on the top of r14 (r16). The lane's clock slews are still those measured on the r14 top, and flat timing of both levels is the check that covers them.
+On the signed-off top of r26, every register-to-register row among the 20 worst partition pins of each mode, hold at SS and FF and setup at SS, read within 1.2 ps of flat timing on these views (``make boundary``), as within 1.6 ps on the top of r24, 1.0 ps on the top of r23 and 0.7 ps on the top of r14 (r16). Flat timing of both levels is the check that covers the views' clock slews.
 
 The top's views were checked the same way on a routed trial top built before r21 on the earlier lane views, against flat timing of that top on its lane views with sign-off's SPEF and the model's constraints. At SS and FF, with 50 ps at the data inputs, the 20 worst port arcs of each kind (input setup and hold, clock-to-output latest and earliest) read within 0.001 ps of flat timing, with two exceptions. The views write the 800 ps bound on ``rst_n`` as a setup check against each clock, and the clock gating check of ``test_mode`` at the core clock's root mux as a hold check on the falling edge of ``scan_clk``. The hand-off SDC keeps the bound, and ``test_mode`` is held in each mode.
 
@@ -390,12 +390,12 @@ These figures rest on estimates and are less certain than the rest:
 * The kit's extraction rules have one RC corner, so the SPEF of SS, TT and FF are the same file, and the corners differ only in their cells.
 * Power comes from the activity of the ``workload`` bench run, simulated without cell delays, so glitch power is left out.
 * The static IR drop is fed from the bump array of Supplies, centred on the die, which stands in for the block's real place in the chip's bump map. Dynamic drop is not analysed. The chip's own analysis, with its bump map, package and neighbours, must confirm the block's share.
-* The clock tree arcs of the top's Liberty views are not the block's insertion. In r24 their ``rx_clk{k}`` arcs read 128 ps at SS, against 173 to 217 ps in the table above, so the clocks are balanced from that table and not from the views.
+* The clock tree arcs of the top's Liberty views are not the block's insertion, so the clocks are balanced from the table under Clocks and not from the views. In r24 the ``rx_clk{k}`` arcs read 128 ps at SS. In r26's SS view they read 0.13 ps, and the ``core_clk`` arcs 234.3 ps as the maximum and 407.3 ps as the minimum, against 176.0 to 220.9 ps and 388.2 to 518.7 ps in that table; why ``write_timing_model`` gives these values was not traced.
 
 Known weaknesses
 ----------------
 
-* Inside the block, the ``core_clk`` trunk and H reach the partitions' pins at 241 to 252 ps at SS in r24, over the plan's budget of 250 ps for that part by up to 2.3 ps, since the H has a relay stage that keeps its halves alike. The partitions' own share is at most 271 ps against 300, and the whole insertion, 526.8 ps, is within its 590 ps limit. The H's east arm still runs over M6 above its row, through the crowded band over lanes 2 and 3, so those lanes take their clock about 10 ps after lanes 0 and 1.
+* Inside the block, the ``core_clk`` trunk and H reach the partitions' pins at 241 to 252 ps at SS in r24, over the plan's budget of 250 ps for that part by up to 2.3 ps, since the H has a relay stage that keeps its halves alike. The partitions' own share is at most 271 ps against 300, and the whole insertion, 526.8 ps, is within its 590 ps limit. The H's east arm still runs over M6 above its row, through the crowded band over lanes 2 and 3, so those lanes took their clock about 10 ps after lanes 0 and 1 in r24. In r26 the partitions' registers take ``core_clk`` up to 27 ps apart at SS (``u_lane0`` first, ``u_lane2`` last, flat), against 10 ps in r25; the cause was not traced, and the whole-domain skew of 77.6 ps stays within 100.
 * Every invalid sync header on a locked lane realigns all four lanes, even one on an idle block, which carries no sample. ``beam_valid`` falls at once and is back within five epochs (6,400 core cycles) plus the latency from the lane pins to the output, as the specification's block lock section derives. The bench saw 2,638 to 3,908 core cycles from the header to the rise of ``beam_valid`` over 24 hits (doc/verification.rst, commit 238360c). No output is valid and wrong because of an invalid header, but the output lost grows with the link's bit error rate.
 * A bit error in a block's payload is not detected, because 64b/66b carries no check. The descrambler turns it into three wrong bits, 39 and 58 bits apart. It can give wrong samples with ``beam_valid`` high, a configuration word that the packet's CRC then rejects, or a wrong AM epoch, which matters only while the lanes hunt. No run injects payload errors.
 * 15 cycles of ``rx_valid`` low in the last sixth of an epoch, followed by an invalid header, delay the release by one AM against the header alone (scratch runs of ``lock_loss``). The cause was not traced, and the outage stays within the five epochs above. One surviving mutant of the top's draw acts only in such a case (in ``u_lane3`` the block lock's count of invalid headers also counts cycles with ``rx_valid`` low), and no run separated it from the RTL. For the other survivors, ``doc/verification.rst`` gives why the block's outputs cannot show them.
@@ -409,7 +409,7 @@ Known weaknesses
 Figures
 -------
 
-Every figure comes from r24, from the sign-off reports of both levels and from ``make checks``. The lane's figures are the same in r21 to r23, since its databases are.
+Every figure comes from r26, from the sign-off reports of both levels and from ``make checks``. The lane's databases are the same as in r25.
 
 .. list-table::
    :header-rows: 1
@@ -421,36 +421,40 @@ Every figure comes from r24, from the sign-off reports of both levels and from `
    * - sign-off verdict, ``pinedale_bf``, record and release runs
      - SIGNOFF PASS, SIGNOFF PASS
    * - setup slack, partition, func at SS
-     - +134.0 ps
+     - +124.2 ps
    * - hold slack, partition, at FF in func and shift
-     - +18.6 ps, +14.2 ps
+     - +8.0 ps, +8.0 ps
    * - setup slack, block, func at SS (on the lane views)
-     - +59.0 ps
+     - +72.9 ps
    * - hold slack, block, at FF in func and shift (on the lane views)
-     - +20.8 ps, +20.0 ps
+     - +9.0 ps, +9.0 ps
    * - flat timing of both levels, worst setup at SS and hold at FF, func and shift (``make check-flat``)
-     - +59.0 ps, +18.6 ps; +551.2 ps, +20.2 ps
+     - +72.9 ps, +8.0 ps; +540.2 ps, +8.0 ps
    * - flat ``core_clk`` insertion and skew over the whole domain, SS and FF (``make check-flat``)
-     - 526.8 ps and 63.4 ps, 327.6 ps and 55.3 ps
+     - 518.7 ps and 77.6 ps, 315.3 ps and 53.1 ps
+   * - flat ``scan_clk`` skew over the whole domain, SS and FF (``make check-flat``)
+     - 74.7 ps, 52.7 ps
    * - static IR drop, partition, ``VDD`` and ``VSS``
-     - 0.20% (1.43 mV), 0.26% (1.79 mV)
+     - 0.20% (1.41 mV), 0.25% (1.76 mV)
    * - static IR drop, top, fed at the bumps, ``VDD`` and ``VSS``
-     - 1.33% (9.29 mV), 1.23% (8.60 mV)
+     - 1.30% (9.11 mV), 1.21% (8.46 mV)
    * - static IR drop, summed (top and partition, worst rail of each, ``make check-targets``)
-     - 1.58%
+     - 1.55%
    * - DRC, partition: windows checked, unjudged markers of the stock-block rules
-     - 36 of 70, 11,160
+     - 36 of 70, 10,857
    * - DRC, top: windows checked, unjudged markers of the stock-block rules
-     - 108 of 540, 71,577
+     - 108 of 540, 71,580
    * - placed cells, partition, against 23,000 planned
-     - 21,068
+     - 20,002
    * - placed cells, top's own, against 17,000 planned
-     - 27,054 (111,326 in all with four partitions)
+     - 22,688 (102,696 in all with four partitions)
+   * - hold buffers, partition and top
+     - 47, 709
    * - mutants caught, partition's draw, all and control
      - 100%, 100%
    * - mutants caught, top's draw, all and control
      - 90%, 80%
    * - power of one partition on the workload activity
-     - 7.56 mW
+     - 7.46 mW
    * - power of the block on the workload activity
-     - 58.2 mW, of which 46.3 mW in the partitions and SRAMs
+     - 57.4 mW, of which 45.9 mW in the partitions and SRAMs

@@ -133,6 +133,17 @@ The block holds 102,696 placed cells in all, against 111,326 in r24 and 102,485 
 
 Grouped by driver and load (``make hold-groups``), the top's 709 hold buffers lie on lane outputs into the top's registers (284 in func, 230 in shift), SRAM inputs (48), runs between the top's own cells (131 in func, 5 in shift, and 8 on chains), top outputs into the lanes (3). r25 had 22 on runs between the top's own cells in func and none on SRAM inputs, so the rise of about 160 came with the SRAMs' later clock; the runs of the top's own cells were not traced through the logic to the SRAM pins. The lane's 47 are those of r25.
 
+Release and reports
+-------------------
+
+On r26's outputs, in the same checkout:
+
+* ``make release``: ``signoff run --release`` gives SIGNOFF PASS on both levels (the lane with 28 checks passed, the top with 30).
+* ``make gray-report``: every Gray bus of the four placed partitions passes at SS and FF, with at most 24.2 ps of skew and 658.8 ps of delay at SS (r24: 23.1 and 663.1 ps).
+* ``make boundary``: every register-to-register row among the 20 worst partition pins of each mode reads within 1.2 ps of flat timing on the lane views (r24: 1.6 ps); the 26 rows that start or end at a top port count their budget from each read's own mean.
+* ``make cell-table`` rewrote the size plan of doc/specification.rst, and ``make pictures`` the layout pictures.
+* ``make handoff``: every view of both levels is built from r26's sign-off outputs (66 minutes with ``-j 3``, alongside the release run and ``make boundary``); the pins agree between each level's LEF and Liberty views, each LEF covers its whole outline on every layer that it uses except around its pins (254 in the lane, 365 at the top), and the pin order tables in ``doc/`` are current. The clock insertion table of doc/integration.rst is that of this run.
+
 Clock slews of the views
 ------------------------
 
