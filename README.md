@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Release 1.2 (run r26 on commit 32fa101, [runs/r26_release.rst](runs/r26_release.rst)) is the signed-off release: a fresh clone on an empty build folder, one `make -j 2 signoff SIGNOFF_RECORD=--record` that ended with status 0, both levels SIGNOFF PASS, every own check passing and each of them failing on its bad input, and `make release` (`signoff run --release`) ending SIGNOFF PASS at both levels. It holds 47 hold buffers in a partition and 709 at the top, against 1,111 and 5,039 in release 1.1 (r24). Later commits change documents, run records and report excerpts only, which the flow does not read. The RTL is frozen at `BEAMS` = 2, with one change after the freeze, the response to an invalid sync header while a lane is locked (doc/specification.rst, "RTL freeze").
+Release 1.2 (run r26 on commit 32fa101, [runs/r26_release.rst](runs/r26_release.rst)) is the signed-off release: a fresh clone on an empty build folder, one `make -j 2 signoff SIGNOFF_RECORD=--record` that ended with status 0, both levels SIGNOFF PASS, every own check passing and each of them failing on its bad input, and `make release` (`signoff run --release`) ending SIGNOFF PASS at both levels. It holds 47 hold buffers in a partition and 709 at the top, against 1,111 and 5,039 in release 1.1 (r24). Later commits change documents, run records, `signoff/pending` and the layout picture, which the flow does not read. The RTL is frozen at `BEAMS` = 2, with one change after the freeze, the response to an invalid sync header while a lane is locked (doc/specification.rst, "RTL freeze").
 
 | Item | State |
 |---|---|
@@ -38,7 +38,7 @@ Open items:
 - The per-lane monitor with its fills and slip count runs on RTL only (r15).
 - Mutants of the top's draw survive its bench, 3 of 30 and 4 of 20 (doc/verification.rst gives the reasons).
 - 514 of the top's 709 hold buffers lie on lane outputs into the top's registers. A larger lead of the top's registers over the partitions would take them, but the flat skew would then pass 100 ps, since the top's own register tree spreads over about 57 ps at SS and the SRAMs take their clock just before it (runs/r26_release.rst). Narrowing that tree was not tried.
-- In r26 the partitions take `core_clk` up to 27 ps apart at SS in func (`u_lane0` first, `u_lane2` last), against 10 ps in r25; the cause, in the top's routing around the H, was not traced.
+- In r26 the partitions take `core_clk` up to 27 ps apart at SS in func (`u_lane0` first, `u_lane2` last), against 10 ps in r25. The H and its relays are built as before, and the cause was not traced.
 - The top holds 22,688 cells against its plan of 17,000 (doc/specification.rst, "Size plan"), and the block 102,696 in all against about 109,000. `BEAMS` = 2 stays the nearest.
 - The relays put the partitions' clock pins at 241 to 252 ps at SS in r24, against the plan's budget of 250 ps for the trunk and H (the whole insertion is within its 590 ps limit). The H's east arm still runs over M6 above its row through the crowded band over lanes 2 and 3.
 - The views' clock slews are those of r24's routed top (`make clock-slews`). r26's top differs by at most 0.2 ps at any pin or port and corner, so one more pass would move them by that much.
