@@ -32,7 +32,7 @@ Changes
 
 * The SRAMs take their clock one tree level above their leaf's feed (``sram_clock_levels`` 1 in ``flow/pinedale_bf/settings.tcl``), about 35 ps early at SS.
 * The balance chain ahead of the top's register tree (``flow/pinedale_bf/balance.tcl``, ``flow/scripts/clock_balance.tcl``) takes the fewest RVT ``BUFx4`` (34 ps each at SS at the tree stage's estimate) that reach the delay wanted, and makes its last ones LVT, 7.5 ps faster each, until it comes within half of that step. Before, it rounded to whole buffers, and the lead of the top's registers over the partitions fell anywhere within 17 ps of the one asked for.
-* The leads are -10 ps in func and 32 ps in shift at the tree stage's estimate. They were chosen from trials of the tree stage on r25's placement (the same placement as r26's, byte for byte), read with the tree stage's estimate and ``make hold-groups``'s grouping, and from r25's flat arrivals above:
+* The leads are -10 ps in func and 32 ps in shift at the tree stage's estimate. They were chosen from trials of the tree stage on r25's placement (the same placement as r26's, byte for byte), read with the tree stage's estimate and grouped by a scratch copy of ``scripts/hold_groups.tcl`` pointed at the tree stage's database (the trials and that copy are not part of the flow), and from r25's flat arrivals above:
 
 .. code-block:: text
 
