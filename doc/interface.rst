@@ -28,7 +28,7 @@ Top ports
      - in
      - 2
      - ``rx_clk{k}``
-     - sync header (01 data, 10 control)
+     - sync header: 2'b01 (``rx_header[0]`` high) data, 2'b10 control
    * - ``rx_data{k}``
      - in
      - 64
@@ -155,8 +155,8 @@ Reset behaviour at the partition ports
 The partition's outputs follow from the reset rules of the specification, two synchronizer stages on ``rst_n`` in each domain, and the registers at every pin. Edges below are rising edges of ``core_clk``.
 
 * ``rst_n`` falling is seen by the core half at the second edge, so every output register holds its reset value from the third edge after ``rst_n`` falls.
-* The core half leaves reset at the second edge after ``rst_n`` rises. An input sampled at that edge is the first one accepted, so the cycle that ends there is the first cycle after reset. An input sampled one edge earlier is ignored. A ``rst_n`` that arrives during a lane reset ends the lane reset as well.
-* ``lane_reset`` sampled at edge c resets every output register at edge c + 2 and holds the core half in reset for 16 cycles. The input sampled at edge c + 17 is the first one accepted. The rx half stays in reset until its synchronizer releases, a few ``rx_clk`` cycles later.
+* The core half leaves reset at the second edge after ``rst_n`` rises. An input sampled at that edge is the first one accepted, so the cycle that ends there is the first cycle after reset. An input sampled one edge earlier is ignored. The rx half leaves reset at the second ``rx_clk`` edge after ``rst_n`` rises, drops the block sampled at that edge, and accepts its first block at the third. A ``rst_n`` that arrives during a lane reset ends the lane reset as well.
+* ``lane_reset`` sampled at edge c resets every output register at edge c + 2 and holds the core half in reset for 16 cycles. The input sampled at edge c + 17 is the first one accepted. The rx half leaves reset at the second ``rx_clk`` edge after edge c + 17 and accepts its first block at the third.
 * The deskew FIFO comes out of either reset empty and hunting, with no ``dsk_flush`` needed. The elastic buffer comes out empty on both sides, and both weight sets are zero.
 
 .. list-table::

@@ -40,7 +40,7 @@ Lane coding
 
 Each lane carries one 66-bit block per ``rx_clk`` cycle in which ``rx_valid`` is high. ``rx_header`` is the sync header and ``rx_data`` the 64 payload bits, bit 0 first on the line.
 
-* Sync header 01 marks a data block and 10 a control block. 00 and 11 are invalid.
+* ``rx_header`` = 2'b01 (``rx_header[0]`` high) marks a data block and 2'b10 a control block. 2'b00 and 2'b11 are invalid.
 * The payload of every block is scrambled by the self-synchronizing scrambler of IEEE 802.3 clause 49, with the polynomial x^58 + x^39 + 1. Bit i of the line is descrambled as d(i) = s(i) xor s(i-39) xor s(i-58), where s is the received bit stream, bit 0 of ``rx_data`` first. The descrambler advances on every block with ``rx_valid`` high, whatever its header.
 * A data block holds sample 2m of inputs 0 to 3 in bytes 0 to 3 and sample 2m+1 in bytes 4 to 7 (byte j is payload bits 8j+7 to 8j). Samples are 8-bit two's complement.
 * In a control block, byte 0 is the block type and bytes 1 to 7 are the control payload, ``ctl_data[55:0]`` with byte 1 in bits 7 to 0.
@@ -62,7 +62,7 @@ Each lane carries one 66-bit block per ``rx_clk`` cycle in which ``rx_valid`` is
      - elastic buffer, then ``ctl_*`` and the deskew FIFO
    * - 0x2D
      - configuration
-     - bit 55: start of packet; bit 54: end of packet; bits 53 to 32: zero; bits 31 to 0: packet word
+     - bit 55: start of packet; bit 54: end of packet; bits 53 to 32: zero, not checked; bits 31 to 0: packet word
      - elastic buffer, then ``ctl_*``
    * - others
      -
@@ -81,11 +81,11 @@ Data moves north through the partition. The rx half runs on ``rx_clk``, the core
 Block lock (rx)
    Counts headers of valid blocks. The lane is locked after 64 valid headers in a row, and the block with the 64th is not written. While locked, 16 invalid headers within one of the consecutive windows of 64 blocks (as in IEEE 802.3 clause 49) unlock it, and the count of 64 in a row starts again. Up to two blocks already past the lock stage may still be written after an unlock. No block is written into the elastic buffer while the lane is unlocked or its rx half is in reset. An elastic buffer overflow also unlocks the lane.
 
-   While locked, a block with an invalid header (00 or 11) is written into the elastic buffer as an error block. Its kind is unknown, since it may have been a data block, an AM or an idle block, so its slot cannot be kept. The error block reaches the core half in sequence with the blocks around it. It never enters the deskew FIFO or ``ctl_*``, and ``lane_locked`` is low for the one cycle after it is read from the elastic buffer. The top takes this as an alignment error (Lane alignment), which drops ``beam_valid`` at once and realigns the lanes on a later AM. The lane itself stays locked unless the 16-in-64 rule unlocks it. As on lock loss, a configuration packet in flight on lane 0 is dropped.
+   While locked, a block with an invalid header (00 or 11) is written into the elastic buffer as an error block. Its kind is unknown, since it may have been a data block, an AM or an idle block, so its slot cannot be kept. The error block reaches the core half in sequence with the blocks around it. It never enters the deskew FIFO or ``ctl_*``, and ``lane_locked`` is low for the one cycle after it is read from the elastic buffer. The top takes this as an alignment error (Lane alignment), which drops ``beam_valid`` at once and realigns the lanes on a later AM. The lane itself stays locked unless the 16-in-64 rule unlocks it. Only lane 0's lock loss, error blocks and reset drop a configuration packet in flight. A realignment caused by another lane drops it only if lane 0's elastic buffer overflows while lane 0 waits on its head AM.
 
    The alignment sees the error two cycles before the FIFO level that shows the next block of the lane, and no pop can be made without that block. No output made from a sample at or after the lost slot is therefore valid, and no output is valid and wrong because of an invalid header. Every invalid header costs a realignment, even one on an idle block, which carries no sample.
 
-   Let c be the epoch that holds the lost slot, where an AM belongs to the epoch it opens. The lanes are released on the AM of epoch c + 1, or of c + 2 when the error arrives after a lane has already taken in its AM of c + 1, and ``beam_valid`` rises two or three epochs after the release epoch (Output). ``beam_valid`` is therefore back at the latest with the output of undelayed index 1024(c + 5). Since the lost slot lies at or after the start of epoch c, the outage is at most five epochs, 6,400 core cycles, plus the latency from the lane pins to the output.
+   Let c be the epoch that holds the lost slot, where an AM belongs to the epoch it opens. The lanes are released on the AM of epoch c + 1, or of c + 2 when the error arrives after a lane has already taken in its AM of c + 1, and ``beam_valid`` rises two epochs after the release epoch (Output), or three when a timer pass started before the release has already prepared the epoch after it (Delay and gain tracker), as when a lane's AM of c + 1 arrives after the tracker's timer expires. ``beam_valid`` is therefore back at the latest with the output of undelayed index 1024(c + 5). Since the lost slot lies at or after the start of epoch c, the outage is at most five epochs, 6,400 core cycles, plus the latency from the lane pins to the output.
 
 Descrambler and decode (rx)
    Descrambled data blocks, AMs and configuration blocks are written into the elastic buffer with a 2-bit kind (data 0, AM 1, configuration 2). A block with an invalid header is written with kind 3 (error, see Block lock). Idle and unknown control blocks are dropped.
@@ -94,7 +94,7 @@ Elastic buffer
    8 entries of 66 bits (kind and payload), written in ``rx_clk`` and read in ``core_clk``. The read and write pointers are 4-bit Gray counts that cross through ``bf_sync``. Every Gray bus is bounded by ``set_max_delay`` 800 ps and is held to 150 ps of bit-to-bit skew at the first synchronizer stage. An entry is read whenever the buffer is not empty and the deskew FIFO level plus the block waiting in the read register is at most 15. Pops in flight are not counted, which errs on the safe side. A configuration block is read whatever the deskew FIFO holds, because it does not enter it.
 
 Control port
-   Every AM and configuration block read from the elastic buffer is presented on ``ctl_valid``, ``ctl_marker`` (1 for an AM) and ``ctl_data`` for one cycle, in the cycle in which it is offered to the deskew FIFO. Only lane 0's configuration blocks are used by the top.
+   Every AM and configuration block read from the elastic buffer is presented on ``ctl_valid``, ``ctl_marker`` (1 for an AM) and ``ctl_data`` for one cycle, in the cycle in which it is offered to the deskew FIFO. Only lane 0's configuration blocks are used by the top. ``lane_locked`` rises before the first block written after lock reaches ``ctl_*``.
 
 Deskew FIFO
    16 entries of 65 bits (AM flag and payload). After reset and after ``dsk_flush`` the FIFO is empty and hunting. While ``dsk_flush`` is high every offered block is discarded. While hunting, data blocks are discarded, and the first AM offered after ``dsk_flush`` falls is written and ends the hunt. Blocks behind it are written in order. ``dsk_level`` is the number of entries (0 to 16) and ``dsk_head_am`` is high when the FIFO is not empty and its head entry is an AM. A ``dsk_pop`` removes the head entry, and the pop is ignored if the FIFO is empty. The elastic buffer read rule means the FIFO is never written full, and the top counts the attempt as an alignment error if it happens.
@@ -145,7 +145,7 @@ Lane alignment (``bf_align``)
         - one cycle of ``dsk_flush``
         - always, to wait for lock
 
-   The epoch carried by each lane's head AM is the first AM that the lane reports on ``ctl_*`` after the hunt starts. At release the four AMs are popped together and the sample index of the next data block is loaded as 1024E.
+   The epoch carried by each lane's head AM is the first AM that the lane reports on ``ctl_*`` after the hunt starts. At release the four AMs are popped together and the sample index of the next data block is loaded as 1024E. In run the AMs' numbers are not read, so renumbered epochs take effect at the next realignment (a lane reset packet forces one).
 
    In run, the four lanes are popped together when every lane holds a block that no pop in flight has claimed, and never in two consecutive cycles, because unpack takes two cycles a block. After 512 data pops the next pop must take an AM from every lane. Before it the alignment waits until no pop is in flight and checks that every head is an AM.
 
@@ -158,7 +158,7 @@ Lane alignment (``bf_align``)
    * in run, a lane that has held no block for 256 cycles while another holds one;
    * ``tap_valid`` differing between the lanes.
 
-   The pop loop is L = 5 core cycles: a pop decided in cycle d passes the alignment's pop register, the lane's input register, the FIFO level, the lane's output register and the top's input register, and is seen by the alignment in cycle d + 5. A lane that leads by s blocks then holds at most 1 + s + ceil(0.4125 L) = 1 + 12 + 3 = 16 blocks at the required 12 blocks of skew, against 16 deskew entries plus the 8 of the elastic buffer, which holds blocks back while the FIFO is full. 16 blocks of skew still align, and 17 overflow the leading lane's elastic buffer.
+   The pop loop is L = 5 core cycles: a pop decided in cycle d passes the alignment's pop register, the lane's input register, the FIFO level, the lane's output register and the top's input register, and is seen by the alignment in cycle d + 5. A lane that leads by s blocks then holds at most 1 + s + ceil(0.4125 L) = 1 + 12 + 3 = 16 blocks at the required 12 blocks of skew, against 16 deskew entries plus the 8 of the elastic buffer, which holds blocks back while the FIFO is full. 16 blocks of skew still align, and 17 overflow the leading lane's elastic buffer. Skew counts the data blocks by which one lane leads the lane that has delivered fewest.
 
    Release also waits until the last pop of an earlier alignment is at least 16 cycles old, so that its samples have left the lanes before the tap count restarts. Errors are detected in hunt and run. A lane that waits on its head AM can fill its FIFO and elastic buffer before the 64-cycle timeout; the elastic buffer overflow then unlocks the lane, which is an alignment error as well.
 
@@ -172,11 +172,11 @@ Configuration parser (``bf_config_parser``)
    * its CRC, type or length is wrong, or a start flag arrives before its end;
    * any delay d is 15 samples or more (d[63:60] = 15);
    * it starts while an earlier packet's apply is pending (its words are then not written at all);
-   * lane 0 loses lock or is reset before its end.
+   * lane 0 loses lock, reads an error block or is reset before its end (another lane's realignment drops it only through an overflow of lane 0's elastic buffer, Block lock).
 
    A start flag inside a packet drops the earlier packet and begins a new one, and a word that carries both flags is dropped. Reserved bits are not checked. Words of a packet that is later dropped may already have been written to the shadow bank and shadow registers, which is harmless because nothing applies them. While lane 0 is unlocked the packet state is cleared and arriving words are ignored. A lane reset packet is accepted while an apply is pending.
 
-   A good pointing packet arms its apply epoch at its end. Coefficients, maps and station delays then all change together, at sample 1024P. A lane reset packet pulses ``lane_reset`` into every partition named in its mask at its end. Each partition stretches the pulse to 16 core cycles so that its rx half sees it.
+   A good pointing packet arms its apply epoch at its end. Coefficients, maps and station delays then all change together, at sample 1024P, or for a late packet at the first epoch it can reach. A lane reset packet pulses ``lane_reset`` into every partition named in its mask at its end. Each partition stretches the pulse to 16 core cycles so that its rx half sees it.
 
 Delay and gain tracker (``bf_tracker``)
    Each element-beam pair has a second-order delay polynomial, stepped once per epoch by forward differences. The formats are:
@@ -227,14 +227,14 @@ Delay and gain tracker (``bf_tracker``)
    * Otherwise, if a pointing packet has ever applied, the pass reads the active bank, steps every pair, writes the words back and makes the weights from the stepped d.
    * With no packet applied since reset, every weight is zero.
 
-   While the lanes are aligned, the pop that starts epoch c asks for epoch c + 1. The tracker runs passes back to back until its epoch is c + 1, or runs none if it is already there or ahead. While the lanes are not aligned it runs one pass every 1,280 core cycles, so the delays keep moving at the nominal epoch rate. The tracker is in step once a pass made while aligned ends at epoch c + 1. A pass takes 32 pairs of four memory accesses on alternate cycles, under 300 cycles, against at least 1,024 cycles between epoch starts.
+   While the lanes are aligned, the pop that starts epoch c asks for epoch c + 1. The tracker runs passes back to back until its epoch is c + 1, or runs none if it is already there or ahead. While the lanes are not aligned it runs one pass every 1,280 core cycles, timed from the last epoch start, so the delays keep moving at the nominal epoch rate. The tracker is in step once a pass made while aligned ends at epoch c + 1. A pass takes 32 pairs of four memory accesses on alternate cycles, under 300 cycles, against at least 1,024 cycles between epoch starts.
 
    The apply decision is taken two cycles before a pass starts, so a pointing packet must end before the first block of epoch P - 1 is popped. We advise station control to send it at least two epochs ahead. Timer passes apply nothing until the lanes have been aligned once since reset, because the tracker's epoch has no meaning before then.
 
-   With no packet applied the tracker reads no memory and writes no weights (the partitions already hold zero), and its epoch follows the target directly. A loaded tracker catches up at one epoch per 270 cycles, so the realignment after an outage of t seconds, with 100 ppm between the timer and the lanes, costs about 2.7e-5 t seconds of extra invalid output. Station control must not renumber epochs while coefficients are loaded: a jump of more than 2^31 epochs reads as a tracker ahead of the lanes, and ``beam_valid`` would stay low until the lanes catch up.
+   With no packet applied the tracker reads no memory and writes no weights (the partitions already hold zero), and its epoch follows the target directly. A pass of the usual length still runs at each epoch start unless the tracker's epoch already equals the target, and it is in step. A loaded tracker catches up at one epoch per 270 cycles, so the realignment after an outage of t seconds, with 100 ppm between the timer and the lanes, costs about 2.7e-5 t seconds of extra invalid output. Station control must not renumber epochs while coefficients are loaded: a jump of more than 2^31 epochs reads as a tracker ahead of the lanes, and ``beam_valid`` would stay low until the lanes catch up.
 
 Beams (``bf_beam``)
-   Per beam, ``bf_crossbar`` maps the 16 element streams onto 16 slots, each with a 4-bit source element and an enable (a disabled slot gives 0). Slots 0 to 7 feed the X ``bf_adder_tree`` and slots 8 to 15 the Y tree. Each tree gives a 13-bit signed sum (-4,096 to 4,088), sign-extended to 16 bits. The map in force changes at the first epoch start at or after the apply epoch (the same serial compare as the tracker), so a realignment that skips past the apply epoch still switches the map with the weights.
+   Per beam, ``bf_crossbar`` maps the 16 element streams onto 16 slots, each with a 4-bit source element and an enable (a disabled slot gives 0). Slots 0 to 7 feed the X ``bf_adder_tree`` and slots 8 to 15 the Y tree. Each tree gives a 13-bit signed sum (-4,096 to 4,088), sign-extended to 16 bits. The map in force changes at the first epoch start at or after the epoch whose weights the applying pass prepared (the apply epoch, or for a late packet the first epoch it can reach), so the map, the station delay and the weights change together, also after a realignment that skips past the apply epoch.
 
 Station delay (``bf_station_delay``)
    Per beam, a ``fakeram_256x64`` holds two 32-bit samples a word (512 samples, 640 ns). With delay D_b (0 to 511 samples) the output at undelayed index n carries beam b's sum of sample n - D_b. Each pair must be written before it is read, so 511 is the largest delay. The new delay takes effect with the same epoch start as the map. An even sample reads the word that holds its source and an odd sample writes the pair, so a delay change needs one idle input cycle ahead of the epoch start when the old delay is odd. The AM pop always leaves at least two. The station delay takes 3 cycles at every delay, and D = 0 is served from registers without enabling the SRAM.
@@ -247,7 +247,7 @@ Output (``bf_output``)
 Resets
 ------
 
-``rst_n`` is asynchronous. Each clock domain of each level synchronizes it through ``bf_sync`` and uses it synchronously, because ASAP7 scan flops have no asynchronous reset. A domain leaves reset two of its own clock edges after ``rst_n`` rises, so the domains leave reset in any order.
+``rst_n`` is asynchronous. Each clock domain of each level synchronizes it through ``bf_sync`` and uses it synchronously, because ASAP7 scan flops have no asynchronous reset. A domain leaves reset two of its own clock edges after ``rst_n`` rises, so the domains leave reset in any order. The rx half accepts its first block at the third ``rx_clk`` edge after ``rst_n`` rises, and after a lane reset sampled at core edge c at the third ``rx_clk`` edge after core edge c + 17.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +269,7 @@ Resets
      - the lane unlocks, the top sees an alignment error, flushes every lane and realigns; the lane's weights are cleared and rewritten by the next pass in step before ``beam_valid`` rises
    * - lock loss on a lane
      - nothing
-     - alignment error and realignment; a configuration packet in flight on lane 0 is dropped
+     - alignment error and realignment; only lane 0's lock loss drops a configuration packet in flight (Block lock)
 
 No port accepts a transfer while the logic behind it is in reset: rx blocks are ignored while the rx half is in reset, and ``dsk_pop``, ``wt_valid`` and ``epoch_swap`` are ignored while the core half is in reset.
 
@@ -315,7 +315,7 @@ Floorplan and clocking
 * Inside a partition the lane pins and rx logic take a south strip about 10 um deep. The elastic buffer's read mux and the Gray synchronizers sit just north of it, the deskew FIFO, delay lines and products fill the middle, and the tap output registers line the north edge.
 * The top band spans the die north of the partitions. ``bf_align``, the tracker and the coefficient SRAM sit at the centre, the crossbars and adder trees east of centre, and the station SRAMs at the east end, each with its pin edge facing its logic. An east column beside lane 3 carries the output stage down to the beam pins.
 * Partitions route on M1 to M5 with power pins on M5 straps. The top routes on M1 to M7, and M8 and M9 carry power only. The chip feeds the block from bumps on a 40 um pitch per rail.
-* Each partition's die is 93.744 x 62.910 um (5,897 um2), which puts 58% of its core under cells and taps after routing.
+* Each partition's die is 93.744 x 62.910 um (5,897 um2), sized at the RTL freeze for 58% of its core under cells and taps after routing. Release 1.2 (r26) puts 54.6% under them.
 * ``core_clk`` enters mid-south between lanes 1 and 2 and runs up that channel as a trunk, then in a symmetric H to the four partition ``core_clk`` pins at their north-edge centres. The top's own registers are balanced to the partitions' latency by a delay chain ahead of their tree in each mode, sized in buffers of 34 ps and trimmed in steps of 7.5 ps at SS, so that at the tree stage's estimate they take their clock 10 ps after the partitions' mean in func and 32 ps before it in shift. The SRAMs take their clock one tree level above their nearest leaf, about 35 ps early at SS, for their 50 ps input hold. The budget is 250 ps for the trunk and 300 ps inside a partition, against 590 ps of insertion and 100 ps of skew across the whole domain. ``scan_clk`` reaches the partitions' ``scan_clk`` pins through an H of the same shape, so the balance holds in shift too. In shift both root muxes of a partition pass ``scan_clk``, and a delay chain ahead of the rx mux's scan input brings the shallower rx tree to the core tree. Measured flat over every register of the block, like ``core_clk``, ``scan_clk`` is held to 100 ps of skew. Its insertion has no bound, since shift runs at 100 MHz.
 * Each ``rx_clk`` goes straight from its pin into its partition, 350 ps at most to any register and 80 ps of skew. The shallow tree also keeps the 0.30 ns input hold.
 * Scan clock muxes (``bf_clock_mux``) sit at each tree root. One chain per domain: ``scan_in[2k]`` is lane k's rx chain, ``scan_in[2k+1]`` its core chain, and 8 and 9 are the top's. Clock gates are ``bf_clock_gate`` over the kit's ICG with its test enable on ``scan_en``.
