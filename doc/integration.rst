@@ -398,7 +398,7 @@ Known weaknesses
 * Inside the block, the ``core_clk`` trunk and H reach the partitions' pins at 241 to 252 ps at SS in r24, over the plan's budget of 250 ps for that part by up to 2.3 ps, since the H has a relay stage that keeps its halves alike. The partitions' own share is at most 271 ps against 300, and the whole insertion, 526.8 ps, is within its 590 ps limit. The H's east arm still runs over M6 above its row, through the crowded band over lanes 2 and 3, so those lanes took their clock about 10 ps after lanes 0 and 1 in r24. In r26 the partitions' registers take ``core_clk`` up to 27 ps apart at SS (``u_lane0`` first, ``u_lane2`` last, flat), against 10 ps in r25; the cause was not traced, and the whole-domain skew of 77.6 ps stays within 100.
 * Every invalid sync header on a locked lane realigns all four lanes, even one on an idle block, which carries no sample. ``beam_valid`` falls at once and is back within five epochs (6,400 core cycles) plus the latency from the lane pins to the output, as the specification's block lock section derives. The bench saw 2,638 to 3,908 core cycles from the header to the rise of ``beam_valid`` over 24 hits (doc/verification.rst, commit 238360c). No output is valid and wrong because of an invalid header, but the output lost grows with the link's bit error rate.
 * A bit error in a block's payload is not detected, because 64b/66b carries no check. The descrambler turns it into three wrong bits, 39 and 58 bits apart. It can give wrong samples with ``beam_valid`` high, a configuration word that the packet's CRC then rejects, or a wrong AM epoch, which matters only while the lanes hunt. No run injects payload errors.
-* 15 cycles of ``rx_valid`` low in the last sixth of an epoch, followed by an invalid header, delay the release by one AM against the header alone (scratch runs of ``lock_loss``). The cause was not traced, and the outage stays within the five epochs above. One surviving mutant of the top's draw acts only in such a case (in ``u_lane3`` the block lock's count of invalid headers also counts cycles with ``rx_valid`` low), and no run separated it from the RTL. For the other survivors, ``doc/verification.rst`` gives why the block's outputs cannot show them.
+* A lane that pauses ``rx_valid``, or sends idle blocks, ahead of an invalid header in epoch c can deliver its AM of c + 1 after the tracker's timer, timed from the last epoch start, expires. The lanes still release on that AM, but the timer's pass has already prepared epoch c + 2, so ``beam_valid`` rises three epochs after the release epoch instead of two (specification, Block lock), one epoch later than after the header alone. The outage stays within the five epochs above. One surviving mutant of the top's draw acts only in such a case (in ``u_lane3`` the block lock's count of invalid headers also counts cycles with ``rx_valid`` low), and no run separated it from the RTL. For the other survivors, ``doc/verification.rst`` gives why the block's outputs cannot show them.
 * The top's Liberty views take fixed slews at the clock ports, those of the SDC's driving cell. A chip clock driver with another slew shifts the arcs of that clock by the difference's share of the first stage's delay, which the views do not show.
 * The bench does not run scan mode. ``make check-scan`` shifts every chain of both netlists instead, and capture with ``test_mode`` = 1 and ``scan_en`` = 0 is not timed.
 * The bench does not reach the 64-cycle hunt timeout of the lane alignment.

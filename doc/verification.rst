@@ -240,7 +240,7 @@ Each survivor was given a better test where a test at some port can see it. Thes
    * - ``bf_beam``: switch without ``tap_valid``
      - the switch moves to an idle cycle just ahead of the same sample
    * - ``bf_block_lock`` in ``u_lane3``: ``bad_count`` also counts on cycles with ``rx_valid`` low
-     - the extra count unlocks the lane only at a counted invalid header, which realigns the lanes anyway, and the lost lock costs 64 more blocks. That moves the release only if the header lands within 64 blocks of an AM, after 15 cycles of ``rx_valid`` low in the same window. In every such case we tried, the RTL already missed that AM. At the lane's ports the change is seen (see below)
+     - the extra count unlocks the lane only at a counted invalid header, which realigns the lanes anyway, and the lost lock costs 64 more blocks. That moves the release only if the header lands within 64 blocks of an AM, after 15 cycles of ``rx_valid`` low in the same window. In every such case we tried, the mutant's ``beam_valid`` rose in the same epoch as the RTL's. At the lane's ports the change is seen (see below)
    * - ``bf_deskew_fifo`` in ``u_lane1``: write pointer reset value
      - the alignment flushes every FIFO from reset before any write. At the lane's ports the change is seen: a copy of the RTL with the write pointer reset to 2 fails ``tb/bf_lane_tb.sv``, where the FIFO hunts from reset without a flush and its head is then not the AM
 
@@ -270,7 +270,7 @@ For lane 3's ``bad_count`` we tried the episodes below in ``lock_loss``, at epoc
      - +91
      - +91
 
-The same pause of every lane at phase 0.92 of epoch +36 gave +40 for both. A 15-cycle pause or outage in the last sixth of an epoch thus already costs the next AM in the RTL, and the mutant's longer relock changes nothing after it.
+The same pause of every lane at phase 0.92 of epoch +36 gave +40 for both. A 15-cycle pause or outage in the last sixth of an epoch thus already costs the RTL an epoch, and the mutant's longer relock changes nothing after it. As read from ``bf_tracker`` and ``bf_align``, with no run since, the RTL's release stays on the AM of c + 1: the paused lane's AM comes after the tracker's timer expires, and the timer's pass has already prepared the epoch after the release, so ``beam_valid`` rises three epochs after the release epoch (specification, Block lock).
 
 These former survivors of the lane's draw are now caught by the extra benches (``build/signoff/bench_lane/mutants/mutants.csv``):
 
@@ -299,7 +299,7 @@ Known weaknesses
 * A bit error in a block's payload is not detected, because 64b/66b carries no check. The descrambler turns it into three wrong bits, 39 and 58 bits apart, so it can give wrong samples with ``beam_valid`` high, a configuration word that the CRC then rejects, or a wrong AM epoch, which matters only during a hunt. No run injects payload errors.
 * Every invalid header realigns all four lanes, even one on an idle block. The outage from the header to the rise of ``beam_valid`` was 2,638 to 3,908 core cycles over the 24 hits in ``ppm_fast_late``, ``ppm_slow_late`` and ``lock_loss``, against five epochs in the specification, so the output lost follows the link's bit error rate.
 * The exact epoch at which ``beam_valid`` rises is not visible at the ports, so the bench holds it between a lower and an upper bound.
-* 15 cycles of ``rx_valid`` low in the last sixth of an epoch, followed by an invalid header, delay the release by one AM against a header alone (scratch runs of ``lock_loss``, see Surviving mutants). We have not traced the cause or checked it against the specification. The bench's bound of c + 5 allows it.
+* 15 cycles of ``rx_valid`` low in the last sixth of an epoch, followed by an invalid header, delay the rise of ``beam_valid`` by one epoch against a header alone (scratch runs of ``lock_loss``, see Surviving mutants). The release stays on the AM of c + 1, and the later rise comes from the tracker's timer pass (specification, Block lock). The bench's bound of c + 5 allows it, and the bench accepts either rise.
 * The 64-cycle hunt timeout is not reached by any run, since a lane that waits on its head AM overflows its elastic buffer first.
 * The fill lead of 21 cycles was set by watching lane 2's elastic buffer from a debug copy of the bench, so this stimulus, unlike the rest, rests on the RTL. So do the overflow leads: a lead of 26 did not overflow lane 0, as ``wrap`` showed by failing, and 32 was taken instead. A change that makes it overflow lane 2 shows as missing epochs in ``wrap``, but a change that leaves the buffer one block short of full passes without filling it.
 * Only lane 2's elastic buffer is filled, and only lane 0 is held out of lock after ``rst_n``.
