@@ -71,11 +71,11 @@ Top ports
      - 0
      - mean arrival
    * - ``rst_n``
-     - both
+     - func and shift
      - ``core_clk`` (func), ``scan_clk`` (shift)
      - 800 to the first synchronizer stage
      - no hold check
-     - the clock at its pin
+     - the clock at the top's pin (the partition: mean arrival, see Exceptions)
 
 Partition budgets
 -----------------
@@ -140,7 +140,7 @@ Test ports in func and functional ports in shift carry delays that model the tes
 
 * In func, ``scan_in``, ``scan_clk`` and ``scan_out`` get a token budget of 100 ps (maximum) and 0 ps (minimum) against the clock of the chain they belong to: ``rx_clk`` for the rx chain, ``core_clk`` for the others. ``scan_en`` is 0, so nothing is captured from ``scan_in`` and ``scan_out`` is not observed. The lane counts them from the clock at its pin. The top counts its ``core_clk`` chains from the mean arrival, because its registers are 400 to 500 ps down the tree and the last flop of chain 9 lies across the die from ``scan_out[9]``.
 * In shift, the functional inputs, the functional clocks among them, change 5000 ps after the scan clock edge. The functional outputs get the token 100 ps.
-* ``rst_n`` counts from its clock at the pin, not from the mean arrival. ``set_max_delay -ignore_clock_latency`` does not take a reference register's tree latency out of the bound, and the top's synchronizer sits about 700 ps down the scan tree in shift.
+* At the top, ``rst_n`` counts from its clock at the pin, not from the mean arrival. ``set_max_delay -ignore_clock_latency`` does not take a reference register's tree latency out of the bound, and the top's synchronizer sits about 700 ps down the scan tree in shift. The partition counts ``rst_n`` from the mean arrival of ``core_clk`` in func and of ``scan_clk`` in shift, like its other ports, so its bound is tighter than 800 ps by the reference register's clock latency. That errs on the safe side, and the partition's hand-off SDC and views carry it.
 
 The delays of every port and mode, as sign-off should hold them, are below. The top's entries for the lanes, the beam output and the scan ports in shift are the specification's limits. The others follow from the partition budgets above and the tester model, and belong in the sign-off configuration of each level.
 

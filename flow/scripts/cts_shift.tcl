@@ -1,8 +1,10 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 
 # SHIFT HOLD
-# Earlier repairs run in func, where scan_clk is no clock. Every scan_clk path gets its hold repair
-# here, with the shift constraints alone. Later repairs see func only, so the margin is wider.
+# Earlier repairs run in func, where scan_clk is no clock. Every scan_clk path gets its first hold
+# repair here, with the shift constraints alone. The global-route repair sees func only, and the
+# ECO's second pass (9_eco.odb) repairs shift hold again on the routed database. The shift margin
+# equals the tree stage's func margin at both levels (settings.tcl).
 set ::env(SIGNOFF_MODE) shift
 load_stage 7_2_cts.odb {slow fast}
 set_dont_use $dont_use

@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Release 1.2 (run r26 on commit 32fa101, [runs/r26_release.rst](runs/r26_release.rst)) is the signed-off release: a fresh clone on an empty build folder, one `make -j 2 signoff SIGNOFF_RECORD=--record` that ended with status 0, both levels SIGNOFF PASS, every own check passing and each of them failing on its bad input, and `make release` (`signoff run --release`) ending SIGNOFF PASS at both levels. It holds 47 hold buffers in a partition and 709 at the top, against 1,111 and 5,039 in release 1.1 (r24). Later commits change documents, run records, `signoff/pending` and the layout picture, which the flow does not read. The RTL is frozen at `BEAMS` = 2, with one change after the freeze, the response to an invalid sync header while a lane is locked (doc/specification.rst, "RTL freeze").
+Release 1.2 (run r26 on commit 32fa101, [runs/r26_release.rst](runs/r26_release.rst)) is the signed-off release: a fresh clone on an empty build folder, one `make -j 2 signoff SIGNOFF_RECORD=--record` that ended with status 0, both levels SIGNOFF PASS, every own check passing and each of them failing on its bad input, and `make release` (`signoff run --release`) ending SIGNOFF PASS at both levels. It holds 47 hold buffers in a partition and 709 at the top, against 1,111 and 5,039 in release 1.1 (r24). Later commits change documents, run records, `signoff/pending`, the layout picture and the comment at the head of `flow/scripts/cts_shift.tcl`. That comment is the only change to a file the flow reads, and no command changes; since a stage is redone when its sources' content changes, `make` on a build of 32fa101 redoes both levels from the tree stage on. The RTL is frozen at `BEAMS` = 2, with one change after the freeze, the response to an invalid sync header while a lane is locked (doc/specification.rst, "RTL freeze").
 
 | Item | State |
 |---|---|
@@ -31,7 +31,7 @@ Release 1.2 (run r26 on commit 32fa101, [runs/r26_release.rst](runs/r26_release.
 | 1.1 | b5e47d9 | r24 | SIGNOFF PASS at both levels, release PASS, every own check passes |
 | 1.2 | 32fa101 | r26 | SIGNOFF PASS at both levels, release PASS, every own check passes |
 
-r24, r25 and r26 each ran on a clean checkout of their flow commit, and r23 carried r22's build on at 220d152. r25 (eebfd07) gave SIGNOFF PASS at both levels but missed the new flat `scan_clk` skew bound (117.5 ps at SS), so it made no release (runs/r25_release.rst). The run record, figures and notes that name a release come in the commits after it, which change no input of the flow.
+r24, r25 and r26 each ran on a clean checkout of their flow commit, and r23 carried r22's build on at 220d152. r25 (eebfd07) gave SIGNOFF PASS at both levels but missed the new flat `scan_clk` skew bound (117.5 ps at SS), so it made no release (runs/r25_release.rst). The run record, figures and notes that name a release come in the commits after it, which change no command of the flow.
 
 Open items:
 
